@@ -1,0 +1,26 @@
+set lef_dir $platform/lef
+set nldm $platform/lib/NLDM
+
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64} {
+    read_lef $lef_dir/$macro.lef
+}
+
+# slow corner
+foreach flavor {LVT SLVT} {
+    read_liberty $nldm/asap7sc7p5t_INVBUF_${flavor}_SS_nldm_220122.lib.gz
+    read_liberty $nldm/asap7sc7p5t_SIMPLE_${flavor}_SS_nldm_211120.lib.gz
+    read_liberty $nldm/asap7sc7p5t_AO_${flavor}_SS_nldm_211120.lib.gz
+    read_liberty $nldm/asap7sc7p5t_OA_${flavor}_SS_nldm_211120.lib.gz
+    read_liberty $nldm/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+}
+read_liberty $nldm/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64} {
+    read_liberty $nldm/$macro.lib
+}
+
+# the RVT buffer only drives the ports in the constraints
+set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQNx1_* DHL* DLL* ICG* SDFL*}

@@ -1,0 +1,34 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/libraries.tcl
+set out $::env(STAGE_DIR)
+
+read_db $::env(FLOORPLAN_DB)
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# first placement, then the chains by place
+global_placement -timing_driven -density $place_density
+source $flow_dir/scan_stitch.tcl
+global_placement -incremental -timing_driven -density $place_density
+
+# electrical repair and legal places
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+detailed_placement
+
+# setup repair with the margin of the faster revision
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+source $flow_dir/report.tcl
+
+write_db $out/placed.odb
+write_def $out/placed.def
+write_verilog $out/placed.v
