@@ -1,7 +1,7 @@
 module opuwo_pfe
   import pfe_pkg::*;
 #(
-  parameter int NUM_REGIONS = 16
+  parameter int NUM_REGIONS = 24
 ) (
   input  logic         core_clk,
   input  logic         mgmt_clk,

@@ -15,7 +15,6 @@ package pfe_pkg;
   localparam int NUM_BANKS = 8;
   localparam int NUM_LANES = 8;
   localparam int NUM_SLOTS = 4;
-  localparam int MAX_REGIONS = 24;
 
   // lane queue entry and prefetch request
   localparam int QUEUE_ENTRY_W = 61;
