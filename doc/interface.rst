@@ -799,16 +799,19 @@ after it rises.
    * - ``mgmt_rst_n``
      - 4 ``mgmt_clk`` cycles
      - clears the request and handshake state of the management side and
-       ``cfg_ack``. The port then waits until the core's acknowledge and
-       ``cfg_req`` are both low before it takes a request. Core traffic
-       goes on undisturbed.
+       ``cfg_ack``. A request that is high throughout the reset is not
+       taken until ``cfg_req`` has been low, and a request raised in the
+       first cycle after the reset is taken. Core traffic goes on
+       undisturbed.
    * - both
      - 4 cycles of each clock
      - both of the above
 
 A request that the core had already served when a management reset arrived
 completes there once, and the master must raise it again to see an
-acknowledge. A request that a core reset interrupts is served after the
+acknowledge. The core lowers its acknowledge within three core cycles of the
+request falling, well inside the minimum length of a management reset, so
+the management side starts again with the acknowledge low. A request that a core reset interrupts is served after the
 initialization, which may repeat a write that the core had already made and
 is harmless, since the reset cleared that write's effect.
 

@@ -53,3 +53,200 @@ comes some cycles before stimulus word 0, so a case whose
 filter window is not 0 keeps every filter lookup and record out of the
 cycles near an epoch boundary, and word 4 of ``meta.hex`` states the
 offset that it tolerates.
+
+Case list
+---------
+
+The cases are written with fixed seeds, so every run of the generator gives
+the same files. Each case stays within 8,000 stimulus cycles, and all cases
+together within 30,000. Only regions 0 to 3 are programmed, so every case
+holds for the smallest ``NUM_REGIONS``. The inputs are idle in the cycles
+after the last stimulus word, and the requests that leave then are expected
+as well. Word 4 of ``meta.hex`` is 64 in every case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 64 22
+
+   * - case
+     - what it exercises
+     - review finding
+   * - ``workload``
+     - A descriptor and a line in every cycle for 6,000 cycles. The
+       descriptors come from about 200 streams, with sustained same-bank
+       bursts of 5 to 16 streams, repeats of one stream one to three cycles
+       apart, skipped and repeated lines, and two keys for some stream
+       indices. The lines are dense with pointers into four regions. Demand
+       hits fall on issued lines and on others, and credits return in about
+       95% of cycles but are withheld in bursts of 20 to 200 cycles.
+     - R2, R8
+   * - ``latency``
+     - One descriptor and one line in every 16 cycles, with ``MAX_DEGREE``
+       at 1 and one pointer in each line. Every request leaves exactly 10
+       cycles after its descriptor or 8 cycles after its line, with empty
+       queues, free banks and credits available.
+     -
+   * - ``stride``
+     - One stream repeated at distances of 1 to 6 cycles, on an idle bank and
+       with the other cycles reading other rows of its bank. Three and four
+       streams in turn on idle banks and on banks read again in the next
+       cycle. Same-bank bursts of 5 to 16 streams, which drop write-backs.
+       Twenty short streams whose prefetches the next stream overwrites
+       unused, then a live stream whose degree rises to 4 on demand hits.
+       A stream at degree 4 faulting on lines 100, 101, 102 and 107, which
+       must propose 103 to 106 and then 108 to 111. A stream at degree 4
+       whose four prefetches are overwritten unused, which goes on at
+       degree 1.
+     - R1, R2, R7, S1, S3
+   * - ``filter``
+     - A 128-line buffer walked by one stream and scanned through pointers,
+       with epochs of 512 cycles. The first walk and scan issue their lines,
+       the repeats in the same and in the next epoch issue nothing, and the
+       repeats two epochs later issue again. Two lanes flooded while credits are
+       withheld, then the flood proposed again after the credits return, so
+       that every line dropped at a full queue is issued once. Stride
+       against pointer and lane against lane conflicts, a bank looked up in
+       every cycle so that records are dropped, stride slots that share a
+       bank, and a region whose base equals its limit.
+     - R4, R8
+   * - ``pointer``
+     - Words at the base and limit of each region and one line outside them,
+       two overlapping regions (the lower one wins), a base above the limit
+       that differs only in the upper word, a staged base that is never
+       enabled, an enable refused while the ``REGION_LIMIT_HI`` flag is
+       clear, words with bits 63 to 48 set, and lines above
+       2\ :sup:`32` whose lower bits fall in a region.
+     - S4
+   * - ``tracker``
+     - A stream whose degree rises to 4 on demand hits and falls to 1 as
+       other streams overwrite its prefetches. One lane filled without
+       credits and then issued while demand hits take its tracker bank in
+       every cycle, so that records wait, the record queue overflows and
+       the write buffer drops writes. ``CTRL.pointer_en`` is 0 while the
+       lines carry valid pointers.
+     -
+   * - ``short``
+     - About 400 cycles of all inputs at moderate load, played after each
+       reset.
+     -
+
+Testbench runs
+--------------
+
+The testbench selects a run with ``+test=NAME`` and prints ``BENCH PASS``
+as its last line only when no check has failed. Every failed check prints
+the core cycle and the expected and seen values. A watchdog ends a run that
+stops making progress. The core clock takes its period from ``+period_ns``,
+and the register clock runs at 4 ns with a phase that drifts through the
+core period. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+
+Inputs are driven and outputs are sampled at the falling edge of their
+clock, so the value sampled in cycle *n* is the one that the block takes or
+presents at edge *n*. The register master raises ``cfg_req`` at a falling
+edge of ``mgmt_clk`` and lowers it at the falling edge at which it sees
+``cfg_ack``. After a management reset it waits for the second rising edge
+after the release, so that its next request comes in the first cycle after
+the port leaves reset.
+
+A played case starts with both resets, writes ``config.hex`` and starts the
+stimulus within the offset of ``meta.hex`` word 4 after the request of the
+last write. Every request is compared in cycle and content with
+``expect.hex``, the drain cycles follow, and the 17 counters are read and
+compared with ``counters.hex``.
+
+From the first core reset on, every cycle of every run is checked as
+follows:
+
+* The four readies are known and equal, and ``pf_valid`` is low while they
+  are low.
+* ``pf_valid`` is known. A request has known data, the number of requests
+  seen since the core reset as its sequence, the lane of its line's filter
+  bank, and region 0 when its source is 0.
+* The credit count is rebuilt from the port. A credit returned at edge *e*
+  counts from edge *e* + 1, and a request seen in cycle *c* took its credit
+  in cycle *c* - 2, when the count must be above 0. Credits above
+  ``CREDIT_LIMIT`` give the expected ``CREDIT_DROP``.
+* ``cfg_ack`` is known, low during a management reset, rises only while
+  ``cfg_req`` is high and falls only while ``cfg_req`` is low, except while
+  the core is in reset or initialization.
+
+After every core reset the readies must rise 256 to 262 edges after
+``core_rst_n`` rises. The runs that drain their own traffic read the
+counters and check that ``STRIDE_PROPOSED`` plus ``POINTER_FOUND`` equals
+the sum of ``FILTER_DUPLICATE``, ``FILTER_CONFLICT_DROP``,
+``FILTER_RECORD_DROP``, ``QUEUE_FULL_DROP`` and ``PF_ISSUED``, and that
+``PF_ISSUED`` equals the requests seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - run
+     - what it checks
+     - review finding
+   * - ``workload``
+     - Plays ``workload``. Reports ``fill_lines_per_cycle`` and
+       ``desc_per_cycle``, the accepted over the offered transfers in the
+       longest stretch of cycles that offers both inputs in every cycle.
+       Its activity gives the power estimate.
+     - R2, R8
+   * - ``latency``
+     - Plays ``latency``. Reports ``desc_latency_cycles`` and
+       ``fill_latency_cycles``, the largest count of cycles from the
+       accepting edge to the edge that samples the first request of a
+       descriptor or line. A stride request belongs to the newest
+       descriptor of its stream that it lies one to four strides ahead of,
+       and a pointer request to the newest line with its ``fill_tuser``
+       that holds the pointer.
+     -
+   * - ``stride``, ``filter``, ``pointer``, ``tracker``
+     - Play their cases.
+     - as in the case list
+   * - ``reset_core``
+     - Stride, pointer and hit traffic with eight credits in circulation.
+       A core reset of 4 cycles comes while the block holds credits, a
+       request is in flight and a credit is being returned. The readies
+       fall within 4 edges and rise 256 to 262 edges after the release,
+       and every input transfers in the first cycle after they rise. The
+       fetch engine offers credits while ``pf_credit_ready`` is low and
+       then none, and no request may leave. The first credit after that
+       gives a request four cycles later. A register write made during the
+       reset completes after the initialization and holds its value, the
+       other registers read their reset values, the accepted counts match
+       the transfers, and the request for the third line of the stream
+       shows that the first descriptor was taken. Plays ``short``.
+     - R3, R5, S2
+   * - ``reset_mgmt``
+     - A stride stream whose every request is predicted to the cycle runs
+       while a management reset of 4 cycles lands in each cycle of a
+       register write. The written register then reads its old or new
+       value, five other registers are unchanged, and a write and read
+       complete. The field widths, the clamping of ``MAX_DEGREE``, the
+       read-only and unnamed addresses and ``ID`` are checked. Both resets
+       of 4 register clock cycles then land in each cycle of a write,
+       which leaves every register at its reset value. A core reset
+       between the base and limit words of a region makes its enable
+       refused (``REGION_CTRL`` reads 0xC2), and no pointer into it issues
+       until all four words are written again. Plays ``short``.
+     - R6, S4
+   * - ``region_update``
+     - Every staged word of every region is written with its own value and
+       read back, with all four written flags set. Lines stream in every
+       cycle with one word in the old region, one in
+       the new region and two in regions that mix their words. The new
+       base and limit are staged and enabled, then the region is disabled.
+       Every line gives exactly one request while the region is enabled,
+       from the old region if the line came before the enable was
+       requested and from the new one if it came after the acknowledge,
+       never from a mixture, and none after the disable. Plays ``short``.
+     -
+   * - ``credits``
+     - With ``CREDIT_LIMIT`` at 8, 600 descriptors of one stream come with
+       no credit, so nothing issues and every lane queue fills to 64 and
+       drops the rest. With issue off, 20 credits leave 8 counted and 12
+       dropped. Issue on sends 8 requests in consecutive cycles, each
+       single credit gives one request four cycles later, and a credit in
+       every cycle drains the queues at one request a cycle, in
+       round-robin lane order and oldest first. All 17 counters and the
+       credit count in ``STATUS`` are checked. Plays ``short``.
+     - R5, R8

@@ -1,0 +1,169 @@
+Opuwo-PFE design review
+=======================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who reported faults that they could show with
+a failing case. A second read of the plan and the requirements added the
+cases S1 to S4. Each fault below was fixed in the plan or the interface
+specification before the RTL was written, and each has a test case, a run
+of the testbench or a layout run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 35 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Streams A, B, C, D in turn, one a cycle on their own banks: the second
+       A skips its read, the idle bank drains the first A's buffered entry,
+       and the second A updates from stale data.
+     - high
+     - Every descriptor reads its bank. The buffer entry is copied into the
+       pipeline in cycle 1, the three descriptors ahead are tracked by
+       stream compare, and a buffer drains only in a cycle with no read of
+       its bank.
+     - case ``stride``: one stream at distances 1 to 6, three and four
+       streams in turn, idle and busy banks
+   * - R2
+     - Five or more streams on one bank, one a cycle: the buffer never
+       drains and a stall halves throughput; a ready that depends on the
+       bank needs 285 ps within a 65 ps budget.
+     - high
+     - No stall for a bank conflict. A write-back that finds a full buffer
+       is dropped and counted. The readies are registered and fall only in
+       reset and initialization.
+     - case ``workload`` with same-bank bursts of 5 to 16 streams,
+       ``desc_per_cycle``, and ``STREAM_WB_DROP`` read back in ``stride``
+   * - R3
+     - After a core reset the first line reads an unknown filter tag, so
+       ``pf_valid`` goes unknown, and a stream's first descriptor reads a
+       random stride.
+     - high
+     - All 24 single-port banks are written in 256 cycles after a core
+       reset, with the readies low.
+     - run ``reset_core`` (four-state checks of the control outputs and a
+       transfer in the first cycle after the readies rise)
+   * - R4
+     - A buffer scanned twice: the first pass writes tags that nothing
+       overwrites, so the second pass never prefetches again.
+     - high
+     - A 2-bit epoch in every filter entry advances every programmable
+       window. An entry older than the previous epoch counts as empty.
+     - case ``filter``: a repeat within one window issues nothing, after
+       two windows it issues again
+   * - R5
+     - ``core_rst_n`` pulses while the block holds 16 credits and the fetch
+       engine is not reset: the credits are lost for good, or the engine
+       gets twice its slots.
+     - high
+     - The count resets to 0, ``pf_credit`` is ignored in reset, and the
+       fetch engine's credit state shares the core reset (integration
+       notes).
+     - run ``reset_core``: a core reset with credits held, in flight and
+       being returned
+   * - R6
+     - A management reset clears the held request while the core has
+       already seen it, so the core writes a torn address and data.
+     - high
+     - The hold registers take no reset and load only with a new request.
+       A management reset clears the handshake state, which then waits for
+       the acknowledge and the request to be low.
+     - run ``reset_mgmt``: a management reset in each cycle of a transfer,
+       both resets together
+   * - R7
+     - Finished streams leave "lower degree" entries that nothing merges,
+       the pending table fills for good and every later adjustment is lost.
+     - high
+     - When the table is full, the oldest adjustment is dropped and
+       counted.
+     - case ``stride``: many short streams, then a live stream whose degree
+       rises on demand hits
+   * - R8
+     - At full load a filter bank is looked up in 80% of cycles, so a
+       one-entry buffer records few misses. A miss is recorded even when its
+       full queue drops it, so the line is never issued.
+     - medium
+     - Two-entry write buffer that takes the bank ahead of a pointer lookup
+       when full; a tag is recorded only for a candidate that its queue
+       accepts; a miss that cannot be recorded is dropped; a confirmed
+       stream proposes only its new farthest line.
+     - case ``filter``: credits withheld and returned; case ``workload``:
+       requests compared one by one with the model
+   * - R9
+     - With the tracker row ending at the keep-out, a full-height scanner
+       on the west edge gets 36 um of width, 118% of its area.
+     - medium
+     - The scanner takes the band between the two rows, about 90 um wide,
+       and the northwest corner. The filter and queue columns sit under the
+       tracker row.
+     - floorplan run: cell density of each region before the outline
+       freezes
+   * - R10
+     - The cycle-1 path from the input register through the hash, the
+       in-flight compare and a read or drain select to the macro address is
+       817 ps against 807 ps.
+     - medium
+     - The address is the hash alone, which takes about 256 ps out of the
+       path.
+     - placed timing at the slow corner, this path at 934.6 and 900.9 ps
+   * - R11
+     - At the fast corner the early SRAM clock leads by 27 ps, so hold at
+       the macro inputs is about zero.
+     - medium
+     - One or two hold cells for each of the 2,144 macro inputs are
+       budgeted and placed at the channel mouths.
+     - hold at the fast corner after the clock tree, with the hold cells
+       counted in the run records
+   * - R12
+     - Starting at 20% SLVT wastes 8 points of the 32% cap, while every
+       endpoint within 34 ps fails at 1.11 GHz.
+     - medium
+     - The 1.07 GHz flow repairs with 34 ps of extra margin in the flow
+       only and may use up to 27% SLVT. Pipelining is judged at 900.9 ps.
+     - the count of endpoints under 34 ps of slack at RTL freeze, against
+       the 4% budget
+   * - R13
+     - With ``scan_en`` held at 1 in the flow's shift timing, an ICG passes
+       no edge, so registers behind clock gates are untimed and their hold
+       is never repaired.
+     - medium
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free. The
+       sign-off modes set them by case analysis.
+     - the shift mode of the first full sign-off run
+   * - S1
+     - Stride 1, degree 4: faults on 100, 101, 102 prefetch 103 to 106, the
+       host hits them and faults next on 107. A difference of five strides
+       loses confidence, and lines 108 to 110 are never proposed.
+     - high
+     - A difference of 2 to degree + 1 strides is in sequence and proposes
+       all degree lines. The farthest-line rule applies only after a
+       difference of exactly one stride.
+     - case ``stride``
+   * - S2
+     - The fetch engine leaves reset two cycles before the block and
+       returns its pool at once. The block ignores those credits, so a pool
+       of two never issues a prefetch.
+     - high
+     - A registered output ``pf_credit_ready`` rises when the block counts
+       credits. The fetch engine returns its pool only after it rises.
+     - run ``reset_core``: a fetch engine that leaves reset first
+   * - S3
+     - A stream at degree 1 has a prefetch overwritten unused and drops to
+       degree 0. It then proposes nothing, so no hit can raise it, and
+       every stream that hashes to that entry inherits degree 0.
+     - high
+     - The degree is held between 1 and ``MAX_DEGREE`` when adjustments are
+       merged, and initialized to 1.
+     - case ``stride``
+   * - S4
+     - A core reset between a region's base and limit writes clears the
+       new base, and the next control write enables the region with base 0.
+     - high
+     - A written flag for each staged word, cleared only by a core reset.
+       A control write enables the region only when all four are set, and
+       the refusal is readable.
+     - run ``reset_mgmt`` and case ``pointer``

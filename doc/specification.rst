@@ -1,0 +1,372 @@
+Opuwo-PFE specification
+=======================
+
+Opuwo-PFE is the far-memory stride and pointer prefetch engine of the
+memory-disaggregation NIC. The NIC carries one instance for each host port.
+The block accepts one fault descriptor and one returned 64-byte line in every
+core cycle, which at 1.11 GHz is 71 GB/s of lines, above the fill rate of a
+400G port. Its behaviour at the ports and registers is given in the interface
+specification (Opuwo-PFE interface). This document gives the plan that
+implements it: the units, the pipeline, the clocks and resets, the floorplan
+and the budgets.
+
+The block is implemented flat as one level, ``opuwo_pfe``, on ASAP7. It is
+signed off at 1.07 GHz, and the 1.11 GHz revision is made from the routed
+1.07 GHz database by timing ECO rounds.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 28 22
+
+   * - unit
+     - module
+     - memories
+     - planned cells
+   * - descriptor input and stream hash
+     - ``pfe_desc_in``
+     - none
+     - 3,000
+   * - stride detector
+     - ``pfe_stride``
+     - 8 x 256x64 stream table banks
+     - 9,000
+   * - fill interface and content scanner
+     - ``pfe_scan``, ``pfe_scan_lane``
+     - none
+     - 40,000 at 16 regions
+   * - region table
+     - ``pfe_region_table``
+     - flip-flops
+     - 4,000 at 16 regions
+   * - crossbar and recent-issue filter
+     - ``pfe_filter``
+     - 8 x 256x32 filter banks
+     - 9,000
+   * - lane queues, arbiter and credits
+     - ``pfe_issue``
+     - 8 x 64x64 two-port queue banks
+     - 6,000
+   * - usefulness tracker
+     - ``pfe_track``
+     - 8 x 256x64 tracker banks
+     - 7,000
+   * - register port, crossing, resets, clock muxes
+     - ``pfe_regs``, wrappers
+     - none
+     - 4,000
+
+The planned total is about 82,000 cells with 32 macros. ``NUM_REGIONS`` (4 to
+24, 16 planned) sets the size, since each of the eight lanes has a base and a
+limit comparator for every region. The first synthesis counts the cells of
+each unit, and ``NUM_REGIONS`` is then set within its range to come nearest
+82,000 cells. No logic is added or removed to reach a size.
+
+Memories
+~~~~~~~~
+
+Every memory is a generated view of the kit behind a wrapper of the project
+(``pfe_sram_256x64``, ``pfe_sram_256x32``, ``pfe_regfile_64x64``). The
+simulation models are the project's own, because the kit's models OR their
+writes or have wrong ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - use
+     - macro
+     - size (um)
+     - count
+   * - stream table, tracker
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 16
+   * - recent-issue filter
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 8
+   * - lane queues
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 8
+
+All three have their pins on the left edge on M4 and obstruct M1 to M4. A
+single-port bank serves one read or one write a cycle. Its read data arrives
+218 ps after the clock, 240 ps with the 10% derate of a typical-only view,
+and its inputs need 50 ps of setup and of hold at every corner. Figures that
+rest on these views are estimates.
+
+Pipeline
+--------
+
+Edge 0 accepts a transfer at the port, and cycle *n* ends with edge *n*.
+Every port input and output is registered at the edge of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - cycle
+     - descriptor
+     - line
+   * - 0
+     - input register
+     - input register, 512 data bits and the user field
+   * - 1
+     - stream hash, stream table read, stream compare with the three
+       descriptors ahead, write-buffer lookup
+     - every lane compares its word with every region
+   * - 2
+     - read data and bank select, pending degree lookup
+     - candidate: line, lowest region, filter index
+   * - 3
+     - source select and update, a one-cycle loop
+     - crossbar (stage X)
+   * - 4
+     - proposals, write-back into the write buffer, filter index
+     - filter read and tag compare (F)
+   * - 5
+     - crossbar (stage X)
+     - lane queue write and tag record (Q)
+   * - 6
+     - filter read and tag compare (F)
+     - arbiter and lane queue read (R)
+   * - 7
+     - lane queue write and tag record (Q)
+     - output register (A)
+   * - 8
+     - arbiter and lane queue read (R)
+     - prefetch at the port (P)
+   * - 9
+     - output register (A)
+     -
+   * - 10
+     - prefetch at the port (P)
+     -
+
+The crossbar takes the proposals of one descriptor and the pointer candidates
+of the line accepted two cycles after it. Without contention a descriptor's
+first prefetch is sampled 10 cycles after it was accepted and a line's 8
+cycles after, against bounds of 11 and 12. The fill path's four spare cycles
+can take a second compare stage if placed timing needs it.
+
+The stream's newest entry can be in a descriptor ahead that has not written
+back, in the bank's write buffer, or in the bank. Every descriptor reads its
+bank in cycle 1 with the hash alone on the address, so no compare sits on the
+macro's address path. A write buffer drains only in a cycle in which no
+descriptor reads its bank, and the input never stalls: a write-back that finds
+the buffer full is dropped and counted, and that stream retrains.
+
+Timing risks
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - path
+     - risk
+     - answer
+   * - stride update, cycle 3
+     - source select, in-sequence test, confidence and degree in one cycle
+     - a loop fed only from registers; the 42-bit differences and the
+       stride multiples are formed in cycle 2
+   * - stream table read, cycle 2
+     - 240 ps read and an 8-to-1 select across a 170 um row
+     - early SRAM clock, select placed at the row's centre
+   * - stream table address, cycle 1
+     - hash into the macro pins with the early SRAM clock
+     - hash alone on the address, about 256 ps less than a compare and
+       select
+   * - fill broadcast, cycle 1
+     - 512 bits to 8 lanes, each reading 2 x 16 x 42 region bits
+     - lanes in two columns around the region table
+   * - crossbar, stage X
+     - 12 candidates onto 8 banks over about 100 um
+     - filter index registered a cycle earlier, one arbiter a bank
+   * - lane queue read, stage R
+     - arbiter into the register file read address
+     - grant formed from registered occupancy and credit
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 18 22 25 20
+
+   * - clock
+     - period (ps)
+     - uncertainty setup / hold (ps)
+     - domain
+     - modes
+   * - ``core_clk``
+     - 934.6
+     - 28 / 8
+     - everything but the register port
+     - func
+   * - ``mgmt_clk``
+     - 4,000
+     - 120 / 8
+     - management side of the register port
+     - func
+   * - ``scan_clk``
+     - 10,000
+     - 300 / 8
+     - both domains through the clock muxes
+     - shift
+
+Setup uncertainty is 3% of each period. It stays at 28 ps in the 1.11 GHz
+revision (900.9 ps), 3.1% of that period, since the 1.07 GHz bar is the
+locked one. In mode ``func`` ``test_mode`` and ``scan_en`` are 0, and in mode
+``shift`` both are 1. A clock mux behind a wrapper at the root of each domain
+selects ``scan_clk`` when ``test_mode`` is 1. Every clock gate is an ICG cell
+behind a wrapper with its test enable on ``scan_en``.
+
+The register port is the only crossing. Its request and acknowledge cross
+through two-flip-flop synchronizers, and the held address, write data and read
+data are qualified by them. Each reset port is synchronized into its domain
+and applied synchronously, since the library's scan flops have no
+asynchronous reset. The resets and their minimum lengths are in the interface
+specification.
+
+The SRAM clock pins hang on an early branch of the core tree, about 50 ps
+ahead of the register leaves at the slow corner. That gives the read paths
+50 ps and eases the macros' 50 ps hold. At the fast corner the lead shrinks
+to about 27 ps, so the macro inputs need hold cells (see Budgets).
+
+Floorplan
+---------
+
+Data flows from west to east. Lines and descriptors enter on the west edge,
+prefetches leave and demand hits enter on the east edge, and the register
+port, clocks, resets and test pins are on the south edge, east of the stream
+table. The outline is a rectangle 1.3 times as wide as it is high. A
+30 x 30 um keep-out at the northeast corner, for the NIC's process and thermal
+monitor, takes no cells, macros or pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - region
+     - contents
+   * - south edge, from the west corner
+     - stream table, 8 banks in one row of 4 mirrored pairs, each pair's
+       pins facing a shared channel
+   * - north edge, ending at the keep-out
+     - tracker, 8 banks in one row of 4 mirrored pairs
+   * - west, between the rows, and the northwest corner
+     - fill input registers and the 8 scanner lanes, about 90 um wide, with
+       the region table between the lanes
+   * - centre, flush under the tracker row
+     - the 8 filter banks, each above its lane queue, in 4 mirrored pairs of
+       columns about 70 um tall, with the crossbar on their west side
+   * - centre, between those columns and the stream table
+     - descriptor pipeline, cycles 1 to 4, in a band of about 27 um
+   * - east
+     - arbiter, credits, prefetch and hit registers
+   * - south edge, east
+     - register port, synchronizers, clock muxes
+
+Macros stand flush with the core edge or in mirrored pairs with a shared
+channel. A channel under 14 um wide gets a hard placement blockage, since
+its rows would get no taps. Each channel's width is checked against the
+channel-density bound of "Channel Routing" (J. Cong, section on the channel
+routing problem): a channel needs as many tracks as nets cross its busiest
+column, on the layers that run along it.
+
+Signals use M1 to M7, and M8 and M9 carry power. The grid has rails on M1
+and M2, vertical M5 straps that also pick up the macros' M4 supply pins, and
+an M8 and M9 mesh whose top straps are the block's supply pins.
+
+Budgets
+-------
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - area (um\ :sup:`2`)
+   * - 16 x ``fakeram_256x64`` (16.72 x 42.0)
+     - 11,236
+   * - 8 x ``fakeram7_256x32`` (8.36 x 42.0)
+     - 2,809
+   * - 8 x ``fakeregfile_64x64`` (8.36 x 28.0)
+     - 1,873
+   * - macros
+     - 15,917
+   * - standard cells, estimate before synthesis
+     - 11,000
+   * - core at 63% utilization
+     - 42,730, about 236 x 181 um
+
+The outline freezes once the first synthesis gives the cell area. The
+stream table row is 8 x 16.72 = 134 um of macros and the tracker row the
+same, so each leaves about 100 um of the core's width for channels and, in
+the north, the 30 um keep-out.
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - 1.07 GHz (ps)
+     - 1.11 GHz (ps)
+   * - period
+     - 934.6
+     - 900.9
+   * - setup uncertainty
+     - 28
+     - 28
+   * - SRAM address path (period, less 50 early clock, 50 setup, uncertainty)
+     - 807
+     - 773
+   * - input budget inside the block, descriptors and lines (60%)
+     - 561
+     - 541
+   * - input budget inside the block, hits and credits (55%)
+     - 514
+     - 495
+   * - output budget inside the block (50%)
+     - 467
+     - 450
+
+The 5% derates come on top of these figures. The 1.07 GHz flow repairs setup
+with 34 ps of extra margin, the difference of the two periods, in the flow
+only, and every pipelining decision is judged at 900.9 ps.
+
+Vt mix and the ECO
+~~~~~~~~~~~~~~~~~~
+
+SLVT cells may be at most 32% of the cells in both revisions. The ECO may
+change or add at most 4% of the instances, so it can raise the SLVT share by
+at most 4 points, and the 1.07 GHz revision may use up to about 27%.
+
+Hold cells
+~~~~~~~~~~
+
+The macros have 2,144 data, address and enable inputs (16 x 74, 8 x 42 and
+8 x 78, the queue's write mask being tied). With one or two hold cells each
+that is 2,100 to 4,300 cells, counted in the cell budget and placed at the
+channel mouths.
+
+Test
+----
+
+Full scan with 16 chains, stitched by placement after global placement. Each
+chain stays within one clock domain and none ends on a synchronizer's first
+stage. The scan ports stand in the RTL with their outputs tied low until the
+chains are stitched. The flow's constraints leave ``scan_en`` and
+``test_mode`` free, so that shift paths get hold repair and registers behind
+clock gates stay timed, and the sign-off modes hold them by case analysis.
