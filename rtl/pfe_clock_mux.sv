@@ -5,7 +5,20 @@ module pfe_clock_mux (
   output logic clock_out
 );
 
-  // test_mode is static while either clock runs, so the select needs no glitch protection
-  assign clock_out = test_mode ? clock_test : clock_func;
+  logic func_select;
+
+  // kit cells, so that synthesis cannot add a consensus term that passes the scan clock in func mode
+  INVx1_ASAP7_75t_L u_select_inverter (
+    .A(test_mode),
+    .Y(func_select)
+  );
+
+  AO22x2_ASAP7_75t_L u_mux (
+    .A1(clock_func),
+    .A2(func_select),
+    .B1(clock_test),
+    .B2(test_mode),
+    .Y (clock_out)
+  );
 
 endmodule
