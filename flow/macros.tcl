@@ -64,10 +64,11 @@ if {$tracker_left < $core_left} {
 }
 set tracker_channels [place_pairs $tracker_banks $tracker_left $tracker_bottom $wide_width $pair_channel]
 
-# filter banks over their lane queues, in column pairs flush under the tracker row
+# Filter banks stand over their lane queues, in column pairs under the tracker row. A gap is left
+# below the tracker banks, because their lowest pins can be reached only from beneath.
 set columns_right [expr {$core_right - $east_band}]
 set columns_left [expr {$columns_right - $columns_length}]
-set filter_bottom [expr {$tracker_bottom - $filter_height}]
+set filter_bottom [on_track [expr {$tracker_bottom - $column_gap - $filter_height}]]
 set queue_bottom [on_track [expr {$filter_bottom - $queue_height}]]
 set filter_channels [place_pairs $filter_banks $columns_left $filter_bottom $narrow_width $column_channel]
 place_pairs $queue_banks $columns_left $queue_bottom $narrow_width $column_channel

@@ -1,0 +1,150 @@
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# The latency of a clock's rising edge at a pin, midway between early and late. The property
+# arrival_max_rise would also hold the test_mode input delay that reaches the clock mux.
+proc clock_latency {pin clock corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp "\\($clock \\^\\) r (\[0-9.-\]+):(\[0-9.-\]+)" $text -> early late]} {
+        error "no arrival of $clock at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc register_latencies {clock corner} {
+    set latencies {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        lappend latencies [clock_latency $pin $clock $corner]
+    }
+    return $latencies
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# nets of the register tree ahead of every clock gate, with the arrival at their driver
+proc ungated_tree {root} {
+    set found {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![string match BUF* [[$inst getMaster] getName]] || [string match memory_clock* [$inst getName]]} continue
+                set output [$inst findITerm Y]
+                set driven [$output getNet]
+                if {$driven eq "NULL"} continue
+                set arrival [clock_latency [get_pins [$inst getName]/Y] core_clk slow]
+                lappend found [list $driven $arrival {*}[centre_of $inst]]
+                lappend next $driven
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+# The tree net near a place whose pick brings a branch nearest the target. Taps stay close, so
+# that the branch adds little wire to the tree.
+proc pick_tap {taps target x y branch_delay} {
+    foreach reach {20.0 40.0 80.0} {
+        set best ""
+        set best_cost 1e30
+        foreach tap $taps {
+            lassign $tap net arrival tap_x tap_y
+            if {abs($tap_x - $x) + abs($tap_y - $y) > $reach} continue
+            set cost [expr {abs($arrival + $branch_delay - $target)}]
+            if {$cost < $best_cost} {
+                set best $tap
+                set best_cost $cost
+            }
+        }
+        if {$best ne "" && ($best_cost < 6.0 || $reach > 60.0)} {
+            return $best
+        }
+    }
+}
+
+# The channels of the memories open to the rows at one end only, at the top on the south edge and
+# at the bottom elsewhere. Each memory gets its own branch from a buffer at that mouth.
+set channels {}
+foreach iterm $memory_pins {
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set wide [expr {[[$inst getMaster] getName] eq "fakeram_256x64"}]
+    set half_channel [expr {($wide ? $pair_channel : $column_channel) / 2}]
+    if {[$inst getOrient] eq "MY"} {
+        set channel_x [expr {[ord::dbu_to_microns [$box xMax]] + $half_channel}]
+    } else {
+        set channel_x [expr {[ord::dbu_to_microns [$box xMin]] - $half_channel}]
+    }
+    set row [expr {$wide ? [$box yMin] : "column"}]
+    dict set channels [format "%.1f/%s" $channel_x $row] [$inst getName] $iterm
+}
+
+set leaf_mean [mean [register_latencies core_clk slow]]
+set taps [ungated_tree $memory_root]
+set branches {}
+dict for {key memories} $channels {
+    set x [lindex [split $key /] 0]
+    set bottoms {}
+    set tops {}
+    dict for {name iterm} $memories {
+        lappend bottoms [ord::dbu_to_microns [[[$iterm getInst] getBBox] yMin]]
+        lappend tops [ord::dbu_to_microns [[[$iterm getInst] getBBox] yMax]]
+    }
+    if {[tcl::mathfunc::min {*}$bottoms] <= $core_margin + 0.1} {
+        set y [expr {[tcl::mathfunc::max {*}$tops] + 1.0}]
+    } else {
+        set y [expr {[tcl::mathfunc::min {*}$bottoms] - 1.0}]
+    }
+    foreach name [lsort -unique [dict keys $memories]] {
+        set pins {}
+        foreach iterm $memory_pins {
+            if {[[$iterm getInst] getName] eq $name} {
+                lappend pins $iterm
+            }
+        }
+        set tap [pick_tap $taps [expr {$leaf_mean - $memory_clock_lead}] $x $y $memory_branch_delay]
+        foreach iterm $pins {
+            $iterm connect [lindex $tap 0]
+        }
+        set names [lmap iterm $pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+        set buffer [insert_buffer -buffer_cell $memory_clock_buffer -load_pins $names -location [list $x $y] \
+            -buffer_name memory_clock -net_name memory_clock]
+        lappend branches [list [get_full_name $buffer] $names]
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# later picks take each branch's own delay from the pick before
+for {set round 0} {$round < 4} {incr round} {
+    set leaf_mean [mean [register_latencies core_clk slow]]
+    set taps [ungated_tree $memory_root]
+    foreach branch $branches {
+        lassign $branch buffer names
+        set arrival [mean [lmap name $names {clock_latency [get_pins $name] core_clk slow}]]
+        set target [expr {$leaf_mean - $memory_clock_lead}]
+        if {abs($arrival - $target) < 3.0} continue
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $buffer/A]] -filter "direction == output"]
+        lassign [centre_of [$block findInst $buffer]] x y
+        set branch_delay [expr {$arrival - [clock_latency $driver core_clk slow]}]
+        set tap [pick_tap $taps $target $x $y $branch_delay]
+        set input [[$block findInst $buffer] findITerm A]
+        $input disconnect
+        $input connect [lindex $tap 0]
+    }
+    estimate_parasitics -placement
+}
+
+# repairs must keep the branches as built
+foreach branch $branches {
+    set_dont_touch [get_cells [lindex $branch 0]]
+}

@@ -1,0 +1,35 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+set timing_corners {slow fast}
+source $flow_dir/libraries.tcl
+set out $::env(STAGE_DIR)
+
+read_db $::env(CTS_DB)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# global route, judged by its congestion map before detailed routing
+global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -guide_file $out/global_route.guide
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 > $out/global_route_paths.txt
+puts [format "global route: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+write_db $out/global_route.odb
+
+# detailed route; the kit has no antenna rules, which the check below confirms
+detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+set antenna_violations [check_antennas -report_file $out/antenna.txt]
+puts "antenna violations: $antenna_violations"
+write_db $out/detail_route.odb
+
+# Every row is filled with plain fillers, because decap cells placed after routing can break spacing to wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+write_db $out/routed.odb
+write_def $out/routed.def
+write_verilog $out/routed.v
