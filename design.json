@@ -66,6 +66,8 @@
       "tb/models/fakeram7_256x32.sv",
       "tb/models/fakeregfile_64x64.sv",
       "tb/models/ICGx1_ASAP7_75t_L.sv",
+      "tb/models/AO22x2_ASAP7_75t_L.sv",
+      "tb/models/INVx1_ASAP7_75t_L.sv",
       "tb/pfe_tb.sv"
     ],
     "inc": [],
@@ -84,7 +86,8 @@
       "+test=reset_core",
       "+test=reset_mgmt",
       "+test=region_update",
-      "+test=credits"
+      "+test=credits",
+      "+test=long_stream"
     ]
   },
   "spec": "doc/interface.rst",

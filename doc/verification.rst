@@ -199,9 +199,20 @@ the sum of ``FILTER_DUPLICATE``, ``FILTER_CONFLICT_DROP``,
        and a pointer request to the newest line with its ``fill_tuser``
        that holds the pointer.
      -
-   * - ``stride``, ``filter``, ``pointer``, ``tracker``
+   * - ``stride``, ``filter``, ``pointer``
      - Play their cases.
      - as in the case list
+   * - ``tracker``
+     - Plays ``tracker``. Then, on each of the eight tracker banks in turn,
+       four pointers that fall on the bank are queued in its lane without
+       credits and issued by four credits in consecutive cycles, so that
+       four records reach the bank back to back. The third record has the
+       row of the second, whose write is still the newer entry of the
+       bank's write buffer while the fourth record holds the bank, and it
+       must replace that entry. Demand hits on the first, third and fourth
+       line of every bank must all be useful, which gives ``TRACK_USEFUL``
+       24 and ``TRACK_UNUSED`` 8, with no record or write buffer drop.
+     -
    * - ``reset_core``
      - Stride, pointer and hit traffic with eight credits in circulation.
        A core reset of 4 cycles comes while the block holds credits, a
@@ -214,7 +225,11 @@ the sum of ``FILTER_DUPLICATE``, ``FILTER_CONFLICT_DROP``,
        reset completes after the initialization and holds its value, the
        other registers read their reset values, the accepted counts match
        the transfers, and the request for the third line of the stream
-       shows that the first descriptor was taken. Plays ``short``.
+       shows that the first descriptor was taken. A stream of 40
+       descriptors then records its 38 lines in all eight filter banks, a
+       second core reset follows, and the same stream from the same line
+       must issue all 38 lines again at their predicted cycles, because the
+       initialization clears the filter. Plays ``short``.
      - R3, R5, S2
    * - ``reset_mgmt``
      - A stride stream whose every request is predicted to the cycle runs
@@ -238,7 +253,12 @@ the sum of ``FILTER_DUPLICATE``, ``FILTER_CONFLICT_DROP``,
        Every line gives exactly one request while the region is enabled,
        from the old region if the line came before the enable was
        requested and from the new one if it came after the acknowledge,
-       never from a mixture, and none after the disable. Plays ``short``.
+       never from a mixture, and none after the disable. Every one of the
+       ``NUM_REGIONS`` regions is then enabled and disabled, and its
+       ``REGION_CTRL`` reads 0xF1 and 0xF0. After a core reset, region *r*
+       is written without word *r* mod 4, and its enable is refused, with
+       that written flag clear, until the word is written and the region
+       enables. Plays ``short``.
      -
    * - ``credits``
      - With ``CREDIT_LIMIT`` at 8, 600 descriptors of one stream come with
@@ -250,3 +270,69 @@ the sum of ``FILTER_DUPLICATE``, ``FILTER_CONFLICT_DROP``,
        round-robin lane order and oldest first. All 17 counters and the
        credit count in ``STATUS`` are checked. Plays ``short``.
      - R5, R8
+   * - ``long_stream``
+     - A descriptor of one stream with stride 1, a line without pointers
+       and a demand hit on a line that is never issued, in every cycle for
+       40,000 cycles, with a credit in every cycle. Every request is
+       predicted to the cycle. ``DESC_ACCEPTED``, ``FILL_ACCEPTED`` and
+       ``HIT_ACCEPTED`` must equal the transfers counted at the ports, and
+       ``STRIDE_PROPOSED`` and ``PF_ISSUED`` must both be 39,998. The
+       transfer counters pass through bit 15.
+     -
+
+Gate-level runs
+---------------
+
+Two short runs check the netlist after scan stitching, in four states and
+without timing. They are not runs of the testbench above. Both take the
+netlist from the make variable ``GATE_NETLIST``, by default
+``build/opuwo_pfe/placed.v``, so the routed netlist or the one in ``final/``
+can be given instead. The cells use the kit's Verilog models and the
+memories the models in ``tb/models/``. The kit has models for its RVT cells
+only, so the build folder holds a copy under the L and SL names that the
+netlist uses.
+
+Scan shift
+~~~~~~~~~~
+
+``make sim-scan`` runs ``tb/scan_shift_tb.sv`` with ``test_mode`` and
+``scan_en`` at 1. The chain lengths are taken from ``scan_chains.txt``, the
+stitching report beside the netlist. A random bit stream, a different one
+for each of the 16 chains, is driven at ``scan_in`` for the longest chain
+length plus 256 shift cycles, while the core and register clocks keep
+running. Both resets are held active for the first 501 shift cycles and
+released after them, so the chains must shift in either state.
+
+At ``scan_out`` of a chain of length *L*, the value sampled before shift
+edge *n* must be pattern bit *n* - *L*, known, for 256 bits. The scan flop
+of the library has only an inverting output, so a chain whose flops are
+joined without inverters delivers the inverse of its pattern when its length
+is odd. The run accepts either polarity when it holds for all 256 bits, and
+reports it for every chain.
+
+``make sim-scan-bad`` exchanges the scan inputs of two flops in a copy of
+the netlist with ``tests/swap_scan_inputs.py``, and the run must fail on it.
+
+Unknown start
+~~~~~~~~~~~~~
+
+``make sim-xcheck`` runs ``tb/xcheck_tb.sv`` in functional mode from a start
+in which every register and memory word is unknown, as design review
+finding R3 asks. Both resets are held for their minimum length of 4 cycles
+of their own clock. From the first core edge after ``core_rst_n`` rises,
+``desc_ready``, ``fill_tready``, ``hit_ready``, ``pf_credit_ready`` and
+``pf_valid`` must be known at every sampling edge, and so must ``cfg_ack``
+from the release of ``mgmt_rst_n`` on. The readies must rise within 262
+cycles of the release.
+
+A write of ``MAX_DEGREE`` is then read back and ``ID`` is read. Twelve
+credits are returned, and twelve descriptors of one stream with stride 1
+follow in consecutive cycles. The ten requests, for the lines 3 to 12 past
+the line of the first descriptor, must leave in order, with known data and
+their sequence numbers.
+
+``make sim-xcheck-bad`` uses ``tests/cut_register_reset.py`` to tie the
+reset input of the gate in front of one valid register to its inactive
+level, by default the second write buffer entry of filter bank 0
+(``XCHECK_CUT_REGISTER``). The register then stays unknown, and the run
+must fail when ``pf_valid`` becomes unknown.

@@ -30,6 +30,10 @@ module pfe_tb;
   localparam int CNT_FILTER_CONFLICT_DROP = 7;
   localparam int CNT_FILTER_RECORD_DROP = 8;
   localparam int CNT_QUEUE_FULL_DROP = 9;
+  localparam int CNT_TRACK_USEFUL = 12;
+  localparam int CNT_TRACK_UNUSED = 13;
+  localparam int CNT_TRACK_RECORD_DROP = 14;
+  localparam int CNT_TRACK_WB_DROP = 15;
   localparam int CNT_CREDIT_DROP = 16;
 
   localparam int MODE_IDLE = 0;
@@ -256,6 +260,13 @@ module pfe_tb;
   bit            gen_hit_enable = 1'b0;
   logic [41:0]   gen_hit_line = '0;
   int            gen_hit_count = 0;
+
+  // directed transfers, each offered in one cycle
+  bit            direct_fill = 1'b0;
+  logic [511:0]  direct_fill_data = '0;
+  logic [10:0]   direct_fill_user = '0;
+  bit            direct_hit = 1'b0;
+  logic [41:0]   direct_hit_line = '0;
 
   // stride predictions for a single stream with stride 1 and degree 1
   bit            predict_stride = 1'b0;
@@ -613,6 +624,18 @@ module pfe_tb;
       end
     end
 
+    if (direct_fill) begin
+      fill_tvalid = 1'b1;
+      fill_tuser = direct_fill_user;
+      fill_tdata = direct_fill_data;
+      direct_fill = 1'b0;
+    end
+    if (direct_hit) begin
+      hit_valid = 1'b1;
+      hit_data = {22'h0, direct_hit_line};
+      direct_hit = 1'b0;
+    end
+
     // fetch engine
     case (engine_mode)
       ENGINE_POOL: begin
@@ -888,6 +911,29 @@ module pfe_tb;
     predict_stride = predict;
     gen_desc_enable = 1'b1;
     mode = MODE_GEN;
+  endtask
+
+  // a line of the given filter and tracker bank and row, with the upper bits of base
+  function automatic logic [41:0] line_in_row(input logic [41:0] base, input logic [2:0] bank, input logic [7:0] row);
+    logic [41:0] upper;
+    upper = {base[41:11], 11'h0};
+    return {base[41:11], {row, bank} ^ index_of(upper)};
+  endfunction
+
+  // one line whose word 0 points at target, the other words are not pointers
+  task automatic send_pointer_line(input logic [41:0] target, input logic [10:0] stream);
+    for (int w = 0; w < 8; w++) begin
+      direct_fill_data[64 * w +: 64] = (w == 0) ? pointer_word(target) : {16'hC35A, 8'(w), 40'h0};
+    end
+    direct_fill_user = stream;
+    direct_fill = 1'b1;
+    wait (!direct_fill);
+  endtask
+
+  task automatic send_hit(input logic [41:0] line);
+    direct_hit_line = line;
+    direct_hit = 1'b1;
+    wait (!direct_hit);
   endtask
 
   // index of the first core edge from now
@@ -1174,6 +1220,9 @@ module pfe_tb;
   // core reset alone in mid-traffic
   task automatic run_reset_core();
     localparam logic [41:0] POINTER_BASE = 42'h0_4000_0000;
+    localparam logic [41:0] REPEAT_BASE = 42'h1_8000_0000;
+    localparam int REPEAT_LINES = 40;
+    logic [7:0] lanes;
     logic [31:0] counters [0:NUM_COUNTERS-1];
     int fall_edge;
     int rise_edge;
@@ -1294,6 +1343,33 @@ module pfe_tb;
     end
     check_conservation(counters, "after the core reset");
     check_status_credits("after the core reset");
+
+    // the initialization clears the filter, so lines recorded in every bank before a reset issue again after it
+    for (int pass = 0; pass < 2; pass++) begin
+      cfg_write(ADDR_FILTER_WINDOW, 32'h0);
+      clear_logs();
+      engine_mode = ENGINE_ALWAYS;
+      start_stride(64'h0000_0000_0000_0999, REPEAT_BASE, 1'b1);
+      gen_desc_limit = REPEAT_LINES;
+      wait_core(REPEAT_LINES + 30);
+      stop_traffic();
+      predict_stride = 1'b0;
+      lanes = '0;
+      for (int i = 0; i < request_count && i < MAX_LOG; i++) begin
+        lanes[request_data[i][63:61]] = 1'b1;
+      end
+      if (request_count != REPEAT_LINES - 2 || lanes != 8'hFF) begin
+        fail($sformatf("pass %0d of the repeated stream: %0d requests on lanes %b, expected %0d on every lane",
+                       pass, request_count, lanes, REPEAT_LINES - 2));
+      end
+      if (pass == 0) begin
+        expect_ready_high = 1'b0;
+        core_reset_pulse(4, fall_edge, rise_edge);
+        wait_ready(400);
+        check_ready_rise(rise_edge);
+        expect_ready_high = 1'b1;
+      end
+    end
     mode = MODE_IDLE;
     engine_mode = ENGINE_OFF;
     play_case("short");
@@ -1523,6 +1599,9 @@ module pfe_tb;
     int last_old;
     int first_new;
     int hits [0:MAX_LOG-1];
+    int fall_edge;
+    int rise_edge;
+    int missing;
 
     arm_watchdog(20000);
     reset_both();
@@ -1624,6 +1703,35 @@ module pfe_tb;
     $display("%0d lines, the last on the old region %0d, the first on the new region %0d", fill_log_count, last_old, first_new);
     read_counters(counters);
     check_conservation(counters, "after the region update");
+
+    // every region enables once all its words are written
+    for (int r = 0; r <= region; r++) begin
+      cfg_write(region_address(r, 4), 32'h1);
+      expect_register(region_address(r, 4), 32'h0000_00F1, "region control after an enable");
+      cfg_write(region_address(r, 4), 32'h0);
+      expect_register(region_address(r, 4), 32'h0000_00F0, "region control after a disable");
+    end
+
+    // after a core reset, every region refuses its enable until the one word left out is written
+    expect_ready_high = 1'b0;
+    core_reset_pulse(4, fall_edge, rise_edge);
+    wait_ready(400);
+    check_ready_rise(rise_edge);
+    expect_ready_high = 1'b1;
+    arm_watchdog(40000);
+    for (int r = 0; r <= region; r++) begin
+      missing = r % 4;
+      for (int w = 0; w < 4; w++) begin
+        if (w != missing) begin
+          cfg_write(region_address(r, w), staged_pattern(r, w));
+        end
+      end
+      cfg_write(region_address(r, 4), 32'h1);
+      expect_register(region_address(r, 4), {24'h0, 4'hF & ~(4'h1 << missing), 4'h2}, "region control after a refused enable");
+      cfg_write(region_address(r, missing), staged_pattern(r, missing));
+      cfg_write(region_address(r, 4), 32'h1);
+      expect_register(region_address(r, 4), 32'h0000_00F1, "region control after the last word and an enable");
+    end
     play_case("short");
   endtask
 
@@ -1772,6 +1880,126 @@ module pfe_tb;
     play_case("short");
   endtask
 
+  // on every tracker bank, four records in consecutive cycles, the third on the row of the second
+  task automatic run_track_replace();
+    localparam logic [41:0] BASE = 42'h0_7000_0000;
+    logic [31:0] counters [0:NUM_COUNTERS-1];
+    logic [41:0] lines [0:7][0:3];
+
+    arm_watchdog(20000);
+    reset_both();
+    cfg_write(ADDR_FILTER_WINDOW, 32'h0);
+    program_region(0, BASE, BASE + 42'h1_0000, 1'b1);
+    mode = MODE_GEN;
+    for (int bank = 0; bank < 8; bank++) begin
+      lines[bank][0] = line_in_row(BASE, 3'(bank), 8'd10);
+      lines[bank][1] = line_in_row(BASE, 3'(bank), 8'd20);
+      lines[bank][2] = line_in_row(BASE + 42'h800, 3'(bank), 8'd20);
+      lines[bank][3] = line_in_row(BASE, 3'(bank), 8'd30);
+
+      // queue the four pointers in one lane while credits are withheld
+      clear_logs();
+      engine_mode = ENGINE_OFF;
+      for (int i = 0; i < 4; i++) begin
+        send_pointer_line(lines[bank][i], 11'(100 + i));
+        wait_core(4);
+      end
+      wait_core(20);
+      if (request_count != 0) begin
+        fail($sformatf("bank %0d: %0d requests with no credit", bank, request_count));
+      end
+
+      // four credits in consecutive cycles issue them back to back and leave none
+      engine_pending = 4;
+      engine_mode = ENGINE_COUNT;
+      wait_core(30);
+      engine_mode = ENGINE_OFF;
+      if (request_count != 4) begin
+        fail($sformatf("bank %0d: %0d requests from four queued pointers", bank, request_count));
+      end
+      for (int i = 0; i < request_count && i < 4; i++) begin
+        if (request_data[i][41:0] !== lines[bank][i] || request_cycle[i] != request_cycle[0] + i) begin
+          fail($sformatf("bank %0d: request %0d is line %h in cycle %0d, expected line %h in cycle %0d",
+                         bank, i, request_data[i][41:0], request_cycle[i], lines[bank][i], request_cycle[0] + i));
+        end
+      end
+      wait_core(10);
+    end
+
+    // the row of the second line now holds the third, so only the third is useful there
+    for (int bank = 0; bank < 8; bank++) begin
+      send_hit(lines[bank][0]);
+      wait_core(4);
+      send_hit(lines[bank][2]);
+      wait_core(4);
+      send_hit(lines[bank][3]);
+      wait_core(4);
+    end
+    wait_core(20);
+    mode = MODE_IDLE;
+    read_counters(counters);
+    if (counters[CNT_TRACK_USEFUL] !== 32'd24 || counters[CNT_TRACK_UNUSED] !== 32'd8
+        || counters[CNT_TRACK_RECORD_DROP] !== 32'd0 || counters[CNT_TRACK_WB_DROP] !== 32'd0) begin
+      fail($sformatf("tracker counters useful %0d unused %0d record drop %0d write drop %0d, expected 24 8 0 0",
+                     counters[CNT_TRACK_USEFUL], counters[CNT_TRACK_UNUSED], counters[CNT_TRACK_RECORD_DROP],
+                     counters[CNT_TRACK_WB_DROP]));
+    end
+    if (counters[CNT_POINTER_FOUND] !== 32'd32 || counters[CNT_HIT_ACCEPTED] !== 32'd24) begin
+      fail($sformatf("POINTER_FOUND %0d, HIT_ACCEPTED %0d, expected 32 and 24", counters[CNT_POINTER_FOUND],
+                     counters[CNT_HIT_ACCEPTED]));
+    end
+    check_conservation(counters, "after the tracker replace");
+  endtask
+
+  // one stream for 40,000 cycles carries the transfer counters through bit 15
+  task automatic run_long_stream();
+    localparam int CYCLES = 40000;
+    logic [31:0] counters [0:NUM_COUNTERS-1];
+
+    arm_watchdog(CYCLES + 20000);
+    reset_both();
+    cfg_write(ADDR_FILTER_WINDOW, 32'h0);
+    clear_logs();
+    gen_pointer_mask = 4'b0000;
+    gen_fill_count = 0;
+    gen_fill_enable = 1'b1;
+    gen_hit_line = 42'h3F0_0000_0000;
+    gen_hit_count = 0;
+    gen_hit_enable = 1'b1;
+    engine_mode = ENGINE_ALWAYS;
+    start_stride(64'h0000_0000_0000_0555, 42'h0_2000_0000, 1'b1);
+    gen_desc_limit = CYCLES;
+    while (gen_desc_count < CYCLES) begin
+      @(posedge core_clk);
+    end
+    stop_traffic();
+    wait_core(30);
+    if (predict_head != predict_tail) begin
+      fail("predicted requests left over");
+    end
+    predict_stride = 1'b0;
+    mode = MODE_IDLE;
+    engine_mode = ENGINE_OFF;
+
+    // counts of the port against the counters
+    read_counters(counters);
+    if (counters[CNT_DESC_ACCEPTED] !== 32'(desc_since_reset) || counters[CNT_FILL_ACCEPTED] !== 32'(fill_since_reset)
+        || counters[CNT_HIT_ACCEPTED] !== 32'(hit_since_reset)) begin
+      fail($sformatf("accepted counters %0d %0d %0d, transfers seen %0d %0d %0d", counters[CNT_DESC_ACCEPTED],
+                     counters[CNT_FILL_ACCEPTED], counters[CNT_HIT_ACCEPTED], desc_since_reset, fill_since_reset, hit_since_reset));
+    end
+    if (desc_since_reset != CYCLES || fill_since_reset < CYCLES || hit_since_reset < CYCLES) begin
+      fail($sformatf("%0d descriptors, %0d lines and %0d hits accepted, expected at least %0d each",
+                     desc_since_reset, fill_since_reset, hit_since_reset, CYCLES));
+    end
+    if (counters[CNT_STRIDE_PROPOSED] !== 32'(CYCLES - 2) || counters[CNT_PF_ISSUED] !== 32'(CYCLES - 2)
+        || counters[CNT_POINTER_FOUND] !== 32'h0) begin
+      fail($sformatf("STRIDE_PROPOSED %0d, PF_ISSUED %0d, POINTER_FOUND %0d, expected %0d, %0d and 0",
+                     counters[CNT_STRIDE_PROPOSED], counters[CNT_PF_ISSUED], counters[CNT_POINTER_FOUND], CYCLES - 2, CYCLES - 2));
+    end
+    check_conservation(counters, "after the long stream");
+  endtask
+
   // run selection
   initial begin
     string test;
@@ -1789,9 +2017,14 @@ module pfe_tb;
         play_case("latency");
         report_latency();
       end
-      "stride", "filter", "pointer", "tracker", "short": begin
+      "stride", "filter", "pointer", "short": begin
         play_case(test);
       end
+      "tracker": begin
+        play_case(test);
+        run_track_replace();
+      end
+      "long_stream": run_long_stream();
       "reset_core": run_reset_core();
       "reset_mgmt": run_reset_mgmt();
       "region_update": run_region_update();
