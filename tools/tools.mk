@@ -5,11 +5,13 @@ SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 
 run_synthesis = $(SYNTHESIS) tools/synth.tcl
-run_layout = $(LAYOUT) -exit $(1)
+ROUTE_HOOKS := tools/routed_repair.tcl
+run_layout = ROUTED_REPAIR_HOOK=$(ROUTE_HOOKS) $(LAYOUT) -exit $(1)
 
 # equivalence of the last netlist with the RTL; scan held off and its outputs taken away
 EQUIVALENCE_DIR := $(BUILD)/eqcheck
 REFERENCE_LIBS := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
 	fakeram_256x64.lib fakeram7_256x32.lib fakeregfile_64x64.lib)
 run_reference = $(SYNTHESIS) ref --top $(DESIGN) -G NUM_REGIONS=$(NUM_REGIONS) --remove-port scan_out \
 	$(addprefix --lib ,$(REFERENCE_LIBS)) \
