@@ -13,8 +13,9 @@ FUNC_SDC := constraints/func.sdc
 FLOW_SDC := constraints/flow.sdc
 
 include tools/tools.mk
+include tools/sim.mk
 
-.PHONY: synth floorplan place cts route final signoff ci-flow flow-checks picture equivalence checks check-cases clean FORCE
+.PHONY: ci synth floorplan place cts route final signoff ci-flow flow-check-cases picture routed-picture equivalence checks check-cases clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -33,7 +34,7 @@ PLACE_INPUTS := $(BUILD)/floorplan.odb $(FLOW_SDC) flow/settings.tcl flow/librar
 	flow/scan_stitch.tcl flow/report.tcl
 CTS_INPUTS := $(BUILD)/placed.odb $(FLOW_SDC) flow/settings.tcl flow/libraries.tcl flow/cts.tcl flow/memory_clock.tcl \
 	flow/clock_report.tcl
-ROUTE_INPUTS := $(BUILD)/cts.odb $(FLOW_SDC) flow/settings.tcl flow/libraries.tcl flow/route.tcl
+ROUTE_INPUTS := $(BUILD)/cts.odb $(FLOW_SDC) flow/settings.tcl flow/libraries.tcl flow/route.tcl $(ROUTE_HOOKS)
 SYNTH_SETTINGS := NUM_REGIONS=$(NUM_REGIONS)
 
 $(BUILD)/synth.hash: FORCE
@@ -93,13 +94,14 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/routed.odb flow/gds.py
 		-r flow/gds.py > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; false; }
 	mv $@.new $@
 
-# whole sign-off on the routed layout, then the project's own checks
+# whole sign-off on the routed layout, then the project's own checks and the netlist benches on the final netlist
 signoff: $(BUILD)/final/$(DESIGN).gds
 	signoff run signoff/$(DESIGN).toml --out build/signoff/full
 	$(MAKE) checks
+	$(MAKE) sim-scan sim-xcheck GATE_NETLIST=$(BUILD)/final/$(DESIGN).v
 
 # the flow at full size through detailed routing, as CI runs it
-ci-flow: $(BUILD)/routed.odb
+ci-flow: flow-check-cases $(BUILD)/routed.odb
 	STAGE_DIR=$(BUILD) ROUTED_DB=$(BUILD)/routed.odb FLOW_SDC=$(FLOW_SDC) \
 		$(call run_layout,flow/flow_checks.tcl) > $(BUILD)/flow_checks.log 2>&1 || { tail -20 $(BUILD)/flow_checks.log; false; }
 	python3 checks/flow_results.py --def $(BUILD)/routed.def --drc $(BUILD)/route_drc.rpt \
@@ -110,6 +112,9 @@ ci-flow: $(BUILD)/routed.odb
 
 picture: $(BUILD)/placed.odb
 	klayout -zz -rd def_path=$(BUILD)/placed.def -rd png_path=doc/images/$(DESIGN)_placed.png -r flow/picture.py
+
+routed-picture: $(BUILD)/final/$(DESIGN).gds
+	klayout -zz -rd def_path=$(BUILD)/final/$(DESIGN).def -rd png_path=doc/images/$(DESIGN)_routed.png -r flow/picture.py
 
 EQUIVALENCE_NETLIST ?= $(BUILD)/placed.v
 equivalence: $(EQUIVALENCE_NETLIST)
@@ -130,6 +135,33 @@ CHECK_CASES := \
 	channel_density:narrow_channel:nets.into.a.channel \
 	vt_utilization:slvt_heavy:SLVT.share
 
+# the flow's result check on small layouts and reports, each bad in one way
+FLOW_CASES := tests/cases/flow
+FLOW_CHECK_CASES := \
+	unrouted_net.def:clean_drc.rpt:clean_results.txt:no_pending:nets.are.not.routed \
+	overlapping_macros.def:clean_drc.rpt:clean_results.txt:no_pending:bank_a.overlaps.bank_b \
+	clean.def:router_marker_drc.rpt:clean_results.txt:no_pending:the.router.left \
+	clean.def:clean_drc.rpt:unconstrained_results.txt:no_pending:endpoints.are.unconstrained \
+	clean.def:clean_drc.rpt:unmatched_results.txt:no_pending:constraints.match.nothing \
+	clean.def:clean_drc.rpt:unconnected_supply_results.txt:no_pending:VSS.grid.leaves \
+	clean.def:clean_drc.rpt:illegal_placement_results.txt:no_pending:placement.is.not.legal \
+	clean.def:clean_drc.rpt:negative_hold_results.txt:setup_pending:hold.fast.slack
+
+flow-check-cases:
+	@mkdir -p $(BUILD)/flow_cases
+	@python3 checks/flow_results.py --def $(FLOW_CASES)/clean.def --drc $(FLOW_CASES)/clean_drc.rpt \
+		--results $(FLOW_CASES)/clean_results.txt --pending $(FLOW_CASES)/no_pending > $(BUILD)/flow_cases/clean.out 2>&1 \
+		|| { cat $(BUILD)/flow_cases/clean.out; echo "flow_results failed on the clean case"; exit 1; }
+	@for case in $(FLOW_CHECK_CASES); do \
+		IFS=: read layout drc results pending reason <<< "$$case"; \
+		out=$(BUILD)/flow_cases/$${layout%.def}_$${drc%.rpt}_$${results%.txt}.out; \
+		python3 checks/flow_results.py --def $(FLOW_CASES)/$$layout --drc $(FLOW_CASES)/$$drc \
+			--results $(FLOW_CASES)/$$results --pending $(FLOW_CASES)/$$pending > $$out 2>&1; status=$$?; \
+		grep '^FAIL' $$out; \
+		if [ $$status -ne 1 ] || ! grep -q "^FAIL: .*$$reason" $$out; then \
+			echo "flow_results did not fail on $$layout, $$drc, $$results as expected"; exit 1; fi; \
+	done; echo "flow_results passed the clean case and failed on every bad one"
+
 check-cases:
 	@mkdir -p $(BUILD)
 	@for case in $(CHECK_CASES); do \
@@ -142,3 +174,17 @@ check-cases:
 
 clean:
 	rm -rf $(BUILD)
+
+# everything that CI runs: the model and its cases, the function checks of sign-off, and the flow
+CASE_CHECK_DIR := build/cases
+ci:
+	python3 -m pytest -q tests/test_model.py
+	rm -rf $(CASE_CHECK_DIR)
+	python3 tests/gen_cases.py --out $(CASE_CHECK_DIR)
+	for case in $$(ls $(CASE_CHECK_DIR)); do diff -r -q tests/cases/$$case $(CASE_CHECK_DIR)/$$case || exit 1; done
+	signoff run signoff/$(DESIGN).toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(MAKE) check-cases
+	$(MAKE) ci-flow
+
+# hand-off views
+include flow/views.mk

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Holds the routed layout to what CI asks of the flow: every net routed, no router marker, no
-unconstrained endpoint, and no negative slack that signoff/pending does not list."""
+"""Holds the routed layout to what CI asks of the flow: every net routed, no router marker, legal
+macros and placement, both supplies connected, every endpoint constrained, no constraint that names
+nothing, and no negative slack that signoff/pending does not list."""
 import argparse
 import re
 import sys
@@ -8,6 +9,14 @@ import sys
 from layout_read import read_def, read_lef
 
 SUPPLIES = ("VDD", "VSS")
+# bank rows must start on an M4 track, so that the memories' pins sit on tracks
+M4_PITCH = 0.048
+KEEPOUT = 30.0
+
+
+def overlaps(a, b, tolerance=1e-6):
+    """Boxes that share more than an edge; abutting banks are legal."""
+    return a[0] < b[2] - tolerance and b[0] < a[2] - tolerance and a[1] < b[3] - tolerance and b[1] < a[3] - tolerance
 
 
 def pending_rows(path):
@@ -30,6 +39,30 @@ def listed(rows, kind):
     return None
 
 
+def macro_faults(layout, masters):
+    faults = []
+    die = layout.die
+    keepout = (die[2] - KEEPOUT, die[3] - KEEPOUT, die[2], die[3])
+    macros = [component for component in layout.components.values() if masters[component.master].block]
+    for macro in macros:
+        if macro.x is None or macro.status != "FIXED":
+            faults.append(f"{macro.name} is not fixed in place")
+            continue
+        box = layout.box(macro, masters)
+        if box[0] < die[0] or box[1] < die[1] or box[2] > die[2] or box[3] > die[3]:
+            faults.append(f"{macro.name} reaches outside the die")
+        if overlaps(box, keepout):
+            faults.append(f"{macro.name} lies in the keep-out")
+        if abs(macro.y / M4_PITCH - round(macro.y / M4_PITCH)) > 1e-6:
+            faults.append(f"{macro.name} stands off the M4 tracks at y {macro.y:.3f}")
+    for index, first in enumerate(macros):
+        for second in macros[index + 1:]:
+            if first.x is not None and second.x is not None and \
+                    overlaps(layout.box(first, masters), layout.box(second, masters)):
+                faults.append(f"{first.name} overlaps {second.name}")
+    return len(macros), faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -46,6 +79,10 @@ def main():
     print(f"nets {len(layout.nets)}, unrouted {len(unrouted)}")
     if unrouted:
         failures.append(f"{len(unrouted)} nets are not routed, such as {', '.join(unrouted[:3])}")
+    count, faults = macro_faults(layout, masters)
+    print(f"macros {count}, illegal {len(faults)}")
+    if faults:
+        failures.append(f"{len(faults)} macro faults: {'; '.join(faults[:3])}")
 
     try:
         markers = len(re.findall(r"^\s*violation type", open(arguments.drc).read(), re.M))
@@ -58,22 +95,36 @@ def main():
         failures.append(f"the router left {markers} markers")
 
     results = {}
-    for line in open(arguments.results):
-        words = line.split()
-        results[" ".join(words[:-1])] = float(words[-1])
-    if "unconstrained_endpoints" not in results:
-        failures.append("the timing results have no count of unconstrained endpoints")
-    elif results["unconstrained_endpoints"]:
-        failures.append(f"{results['unconstrained_endpoints']:.0f} endpoints are unconstrained")
+    try:
+        for line in open(arguments.results):
+            words = line.split()
+            if words:
+                results[" ".join(words[:-1])] = float(words[-1])
+    except FileNotFoundError:
+        failures.append(f"{arguments.results} is missing")
+    for key, message in (("unconstrained_endpoints", "endpoints are unconstrained"),
+                         ("unmatched_constraints", "constraints match nothing")):
+        if key not in results:
+            failures.append(f"the timing results have no count of {key.replace('_', ' ')}")
+        elif results[key]:
+            failures.append(f"{results[key]:.0f} {message}")
+    if results.get("placement_legal") != 1:
+        failures.append("the placement is not legal, or was not checked")
+    for supply in SUPPLIES:
+        if results.get(f"supply_connected {supply}") != 1:
+            failures.append(f"the {supply} grid leaves shapes or pins unconnected, or was not checked")
     if "endpoints_under_margin" in results:
         print(f"endpoints under the faster revision's margin {results['endpoints_under_margin']:.0f} "
               f"of {results.get('instances', 0):.0f} instances")
     rows = pending_rows(arguments.pending)
-    for key, value in results.items():
-        if key.startswith(("setup", "hold")):
-            print(f"{key} slack {value:.1f} ps")
-            if value < 0 and not listed(rows, key.split()[0]):
-                failures.append(f"{key} slack is {value:.1f} ps and signoff/pending lists no {key.split()[0]} slack")
+    slacks = [key for key in results if key.startswith(("setup", "hold"))]
+    if not slacks:
+        failures.append("the timing results have no slack")
+    for key in slacks:
+        value = results[key]
+        print(f"{key} slack {value:.1f} ps")
+        if value < 0 and not listed(rows, key.split()[0]):
+            failures.append(f"{key} slack is {value:.1f} ps and signoff/pending lists no {key.split()[0]} slack")
 
     for failure in failures:
         print(f"FAIL: {failure}")

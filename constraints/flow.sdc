@@ -21,6 +21,8 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 # clock gates, are repaired in one pass. The scan clock reaches the trees only through the clock muxes,
 # which never pass it together with a functional clock.
 set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk mgmt_clk}]
+# test_mode changes only while every clock is stopped, so the kit cells of the clock muxes get no gating check
+set_disable_inferred_clock_gating [get_cells {u_core_clock_mux.u_mux u_mgmt_clock_mux.u_mux}]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -36,6 +36,11 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The scan hops and the nets that the tree moved are held to their limits, with room for extraction.
+repair_design -slew_margin 20 -cap_margin 10
+detailed_placement
+estimate_parasitics -placement
+
 # setup with the margin of the faster revision, then hold at the fast corner
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

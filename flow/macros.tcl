@@ -69,7 +69,8 @@ set tracker_channels [place_pairs $tracker_banks $tracker_left $tracker_bottom $
 set columns_right [expr {$core_right - $east_band}]
 set columns_left [expr {$columns_right - $columns_length}]
 set filter_bottom [on_track [expr {$tracker_bottom - $column_gap - $filter_height}]]
-set queue_bottom [on_track [expr {$filter_bottom - $queue_height}]]
+# a queue stands a track or two below its filter bank, whose M4 shapes would else break spacing to its own
+set queue_bottom [on_track [expr {$filter_bottom - $queue_height - $stack_gap}]]
 set filter_channels [place_pairs $filter_banks $columns_left $filter_bottom $narrow_width $column_channel]
 place_pairs $queue_banks $columns_left $queue_bottom $narrow_width $column_channel
 set columns_bottom $queue_bottom

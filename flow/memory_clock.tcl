@@ -26,7 +26,7 @@ proc centre_of {inst} {
     list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# nets of the register tree ahead of every clock gate, with the arrival at their driver
+# nets of the register tree ahead of every clock gate, with the arrival at their driver at both corners
 proc ungated_tree {root} {
     set found {}
     set nets [list $root]
@@ -36,12 +36,13 @@ proc ungated_tree {root} {
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]
-                if {![string match BUF* [[$inst getMaster] getName]] || [string match memory_clock* [$inst getName]]} continue
+                if {![string match BUF* [[$inst getMaster] getName]] || [string match memory_* [$inst getName]]} continue
                 set output [$inst findITerm Y]
                 set driven [$output getNet]
                 if {$driven eq "NULL"} continue
-                set arrival [clock_latency [get_pins [$inst getName]/Y] core_clk slow]
-                lappend found [list $driven $arrival {*}[centre_of $inst]]
+                set slow [clock_latency [get_pins [$inst getName]/Y] core_clk slow]
+                set fast [clock_latency [get_pins [$inst getName]/Y] core_clk fast]
+                lappend found [list $driven $slow $fast {*}[centre_of $inst]]
                 lappend next $driven
             }
         }
@@ -50,16 +51,19 @@ proc ungated_tree {root} {
     return $found
 }
 
-# The tree net near a place whose pick brings a branch nearest the target. Taps stay close, so
-# that the branch adds little wire to the tree.
-proc pick_tap {taps target x y branch_delay} {
-    foreach reach {20.0 40.0 80.0} {
+# The tree net near a place whose pick brings a branch nearest its targets at both corners. The
+# branch's wire delay does not shrink at the fast corner as the tree's cells do, so the worse of
+# the two misses is kept small. Taps stay close, so that the branch adds little wire to the tree.
+proc pick_tap {taps targets x y delays} {
+    lassign $targets slow_target fast_target
+    lassign $delays slow_delay fast_delay
+    foreach reach {20.0 40.0 80.0 400.0} {
         set best ""
         set best_cost 1e30
         foreach tap $taps {
-            lassign $tap net arrival tap_x tap_y
+            lassign $tap net slow fast tap_x tap_y
             if {abs($tap_x - $x) + abs($tap_y - $y) > $reach} continue
-            set cost [expr {abs($arrival + $branch_delay - $target)}]
+            set cost [expr {max(abs($slow + $slow_delay - $slow_target), abs($fast + $fast_delay - $fast_target))}]
             if {$cost < $best_cost} {
                 set best $tap
                 set best_cost $cost
@@ -71,8 +75,15 @@ proc pick_tap {taps target x y branch_delay} {
     }
 }
 
+proc lead_targets {} {
+    global memory_clock_lead
+    list [expr {[mean [register_latencies core_clk slow]] - [lindex $memory_clock_lead 0]}] \
+        [expr {[mean [register_latencies core_clk fast]] - [lindex $memory_clock_lead 1]}]
+}
+
 # The channels of the memories open to the rows at one end only, at the top on the south edge and
-# at the bottom elsewhere. Each memory gets its own branch from a buffer at that mouth.
+# at the bottom elsewhere. Each memory gets its own branch: a buffer beside the tap keeps the
+# branch's wire off the tree net, and a second one at the channel's mouth drives the clock pins.
 set channels {}
 foreach iterm $memory_pins {
     set inst [$iterm getInst]
@@ -88,7 +99,7 @@ foreach iterm $memory_pins {
     dict set channels [format "%.1f/%s" $channel_x $row] [$inst getName] $iterm
 }
 
-set leaf_mean [mean [register_latencies core_clk slow]]
+set targets [lead_targets]
 set taps [ungated_tree $memory_root]
 set branches {}
 dict for {key memories} $channels {
@@ -111,40 +122,53 @@ dict for {key memories} $channels {
                 lappend pins $iterm
             }
         }
-        set tap [pick_tap $taps [expr {$leaf_mean - $memory_clock_lead}] $x $y $memory_branch_delay]
+        set tap [pick_tap $taps $targets $x $y $memory_branch_delay]
         foreach iterm $pins {
             $iterm connect [lindex $tap 0]
         }
         set names [lmap iterm $pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-        set buffer [insert_buffer -buffer_cell $memory_clock_buffer -load_pins $names -location [list $x $y] \
+        set mouth [insert_buffer -buffer_cell $memory_clock_buffer -load_pins $names -location [list $x $y] \
             -buffer_name memory_clock -net_name memory_clock]
-        lappend branches [list [get_full_name $buffer] $names]
+        set tap_buffer [insert_buffer -buffer_cell $memory_tap_buffer -load_pins [list [get_full_name $mouth]/A] \
+            -location [lrange $tap 3 4] -buffer_name memory_tap -net_name memory_tap]
+        lappend branches [list [get_full_name $tap_buffer] [get_full_name $mouth] $names]
     }
 }
 detailed_placement
 estimate_parasitics -placement
 
-# later picks take each branch's own delay from the pick before
+# later picks take each branch's own delays from the pick before, and move its tap buffer along
 for {set round 0} {$round < 4} {incr round} {
-    set leaf_mean [mean [register_latencies core_clk slow]]
+    set targets [lead_targets]
     set taps [ungated_tree $memory_root]
+    set moved 0
     foreach branch $branches {
-        lassign $branch buffer names
-        set arrival [mean [lmap name $names {clock_latency [get_pins $name] core_clk slow}]]
-        set target [expr {$leaf_mean - $memory_clock_lead}]
-        if {abs($arrival - $target) < 3.0} continue
-        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $buffer/A]] -filter "direction == output"]
-        lassign [centre_of [$block findInst $buffer]] x y
-        set branch_delay [expr {$arrival - [clock_latency $driver core_clk slow]}]
-        set tap [pick_tap $taps $target $x $y $branch_delay]
-        set input [[$block findInst $buffer] findITerm A]
+        lassign $branch tap_buffer mouth names
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $tap_buffer/A]] -filter "direction == output"]
+        set arrivals {}
+        set delays {}
+        foreach corner {slow fast} {
+            set arrival [mean [lmap name $names {clock_latency [get_pins $name] core_clk $corner}]]
+            lappend arrivals $arrival
+            lappend delays [expr {$arrival - [clock_latency $driver core_clk $corner]}]
+        }
+        if {abs([lindex $arrivals 0] - [lindex $targets 0]) < 3.0 && abs([lindex $arrivals 1] - [lindex $targets 1]) < 3.0} continue
+        set inst [$block findInst $tap_buffer]
+        lassign [centre_of [$block findInst $mouth]] x y
+        set tap [pick_tap $taps $targets $x $y $delays]
+        if {[lindex $tap 0] eq [[$inst findITerm A] getNet]} continue
+        set input [$inst findITerm A]
         $input disconnect
         $input connect [lindex $tap 0]
+        $inst setLocation [ord::microns_to_dbu [lindex $tap 3]] [ord::microns_to_dbu [lindex $tap 4]]
+        incr moved
     }
+    if {!$moved} break
+    detailed_placement
     estimate_parasitics -placement
 }
 
 # repairs must keep the branches as built
 foreach branch $branches {
-    set_dont_touch [get_cells [lindex $branch 0]]
+    set_dont_touch [get_cells [lrange $branch 0 1]]
 }

@@ -13,7 +13,8 @@ global_placement -timing_driven -density $place_density
 source $flow_dir/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
 
-# electrical repair and legal places
+# a buffer at every port, then electrical repair and legal places
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L

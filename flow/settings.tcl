@@ -9,6 +9,7 @@ set keepout 30.0
 set pair_channel 10.0
 set column_channel 12.0
 set column_gap 1.5
+set stack_gap 0.1
 set east_band 20.0
 set macro_halo {2.0 1.08}
 set row_min_width 14.0
@@ -22,8 +23,15 @@ set west_pin_floor 44.0
 set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 10.8
+set m6_width 0.288
+set m6_pitch 10.8
+set m7_width 0.544
+set m7_pitch 21.6
 set mesh_width 1.6
-set mesh_pitch 21.6
+set m8_pitch 10.8
+set m9_pitch 10.8
+set memory_m5_pitch 2.09
+set memory_m6_pitch 2.7
 
 # scan
 set scan_chains 16
@@ -37,7 +45,10 @@ set setup_margin 34.0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 25.0
-set memory_clock_lead 50.0
+# lead of the memory clocks over the register leaves, and a first guess of a branch's delay, at slow and fast
+set memory_clock_lead {50.0 27.0}
+set memory_branch_delay {130.0 95.0}
 set memory_clock_buffer BUFx12_ASAP7_75t_L
-set memory_branch_delay 110.0
-set hold_margin 5.0
+set memory_tap_buffer BUFx4_ASAP7_75t_L
+set hold_margin 10.0
+set routed_hold_margin 5.0
