@@ -336,3 +336,16 @@ reset input of the gate in front of one valid register to its inactive
 level, by default the second write buffer entry of filter bank 0
 (``XCHECK_CUT_REGISTER``). The register then stays unknown, and the run
 must fail when ``pf_valid`` becomes unknown.
+
+Mutants
+-------
+
+The sign-off command draws mutants of the RTL and runs every testbench run
+on each. In the last run (``signoff run --only lock,design,bench,coverage,mutants``
+on the commit that added ``long_stream``) the runs caught 29 of 30 mutants
+over all modules and 20 of 20 in control logic. The one survivor holds the
+read enable of a lane queue at 1, so the register file is read in every
+cycle. No port can see it: the queue's read data reaches ``pf_data`` only
+in the cycle after a grant, the granted queue is read in that cycle in both
+designs, from the same read pointer and the same contents, and a grant and
+a write never meet on one address. The extra reads change only the power.

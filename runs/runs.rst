@@ -1,0 +1,49 @@
+Opuwo-PFE runs
+==============
+
+Each row is one run of the flow on the full-size block. Slack is at the slow
+corner in func mode unless the row says otherwise, and hold at the fast
+corner. The records beside this table give the reports and what each run
+decided. Every figure rests on the typical-only memory views, so it is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 14 10 10 10 10 8 14
+
+   * - run
+     - record
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um\ :sup:`2`)
+   * - 01
+     - first synthesis
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 70,393 cells
+   * - 02
+     - first placement
+     - placement
+     - +53.2
+     - 0
+     - -8.7 (ideal)
+     -
+     -
+     - 28,108
+   * - 03
+     - first route
+     - routed, GDS, sign-off
+     - +20.2
+     - 0
+     - -3.0 (shift)
+     - 0
+     - 0 router, 102 deck
+     - 29,159 after the tree
