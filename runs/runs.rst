@@ -47,3 +47,12 @@ estimate.
      - 0
      - 0 router, 102 deck
      - 29,159 after the tree
+   * - 04
+     - closing route
+     - routed, GDS, sign-off
+     - +16.0 (-7.4 at an output)
+     - 0
+     - +5.7
+     - 67 at global route
+     - 0 router, 0 deck
+     - 12,979 (89,300 cells)
