@@ -657,6 +657,12 @@ value at a core reset.
        written flags of the four words above, in address order
      - 0
 
+A write to ``CTRL`` or ``MAX_DEGREE`` reaches the transfers already in the
+pipeline in different cycles: ``pointer_en`` is sampled in a line's cycle 1,
+``stride_en`` and ``MAX_DEGREE`` in a descriptor's cycle 3 and ``issue_en``
+in stage R. Software that needs an exact boundary changes them while no
+transfer is in flight.
+
 Region registers exist for *r* from 0 to ``NUM_REGIONS - 1``. The base and
 limit words are staged: a write sets the staged word and its written flag, and
 a read returns the staged word. Nothing that a lane compares changes until
