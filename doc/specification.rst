@@ -58,11 +58,15 @@ Units
      - none
      - 4,000
 
-The planned total is about 82,000 cells with 32 macros. ``NUM_REGIONS`` (4 to
-24, 16 planned) sets the size, since each of the eight lanes has a base and a
-limit comparator for every region. The first synthesis counts the cells of
-each unit, and ``NUM_REGIONS`` is then set within its range to come nearest
-82,000 cells. No logic is added or removed to reach a size.
+The plan before synthesis was about 82,000 cells with 32 macros.
+``NUM_REGIONS`` (4 to 24, 16 planned) sets the size, since each of the eight
+lanes has a base and a limit comparator for every region, and it was to be
+set within its range to come nearest that figure. The first synthesis (run
+01 in ``runs/``) gives 70,393 synthesized cells at ``NUM_REGIONS`` 24, the top
+of the range, and about 89,300 cells once placed with scan, the clock tree,
+hold cells and buffers. These are the block's size. The comparators map to
+far fewer cells than the plan assumed, and no logic is added or removed to
+reach a size.
 
 Memories
 ~~~~~~~~

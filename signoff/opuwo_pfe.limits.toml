@@ -96,3 +96,8 @@ max = 11
 [[goal]]
 figure = "bench_fill_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: 236.736 x 183.6 um, 1.3:1 at 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 43500
