@@ -10,12 +10,13 @@ export THREADS PLATFORM_DIR
 FILE_LIST ?= rtl/files.f
 RTL_FILES := $(shell cat $(FILE_LIST))
 FUNC_SDC := constraints/func.sdc
+CLOCK_PORTS := core_clk,mgmt_clk,scan_clk
 FLOW_SDC := constraints/flow.sdc
 
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: ci synth floorplan place cts route final signoff ci-flow flow-check-cases picture routed-picture equivalence checks check-cases clean FORCE
+.PHONY: ci synth floorplan place cts route final signoff ci-flow flow-check-cases picture routed-picture equivalence checks check-cases eco-check-cases clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -105,7 +106,7 @@ ci-flow: flow-check-cases $(BUILD)/routed.odb
 	STAGE_DIR=$(BUILD) ROUTED_DB=$(BUILD)/routed.odb FLOW_SDC=$(FLOW_SDC) \
 		$(call run_layout,flow/flow_checks.tcl) > $(BUILD)/flow_checks.log 2>&1 || { tail -20 $(BUILD)/flow_checks.log; false; }
 	python3 checks/flow_results.py --def $(BUILD)/routed.def --drc $(BUILD)/route_drc.rpt \
-		--results $(BUILD)/flow_checks.txt --pending signoff/pending
+		--results $(BUILD)/flow_checks.txt --pending signoff/pending --clock-ports $(CLOCK_PORTS)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff/early
 	$(MAKE) checks
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/routed.v
@@ -141,6 +142,7 @@ FLOW_CHECK_CASES := \
 	unrouted_net.def:clean_drc.rpt:clean_results.txt:no_pending:nets.are.not.routed \
 	overlapping_macros.def:clean_drc.rpt:clean_results.txt:no_pending:bank_a.overlaps.bank_b \
 	clean.def:router_marker_drc.rpt:clean_results.txt:no_pending:the.router.left \
+	unbuffered_port.def:clean_drc.rpt:clean_results.txt:no_pending:ports.meet.logic.with.no.buffer \
 	clean.def:clean_drc.rpt:unconstrained_results.txt:no_pending:endpoints.are.unconstrained \
 	clean.def:clean_drc.rpt:unmatched_results.txt:no_pending:constraints.match.nothing \
 	clean.def:clean_drc.rpt:unconnected_supply_results.txt:no_pending:VSS.grid.leaves \
@@ -172,6 +174,36 @@ check-cases:
 			echo "$$check did not fail on $$input as expected"; exit 1; fi; \
 	done; echo "every check failed on its bad case"
 
+# the ECO disturbance check on small layout pairs against one frozen layout, each bad in one way
+ECO_CASES := tests/cases/eco
+ECO_CHECK_CASES := \
+	over_budget:1:instances.touched \
+	long_move:1:cells.moved.5.0.um.or.more \
+	grid_shape:1:VSS.grid.lost \
+	moved_macro:1:macros.moved.or.changed \
+	moved_pin:1:pins.moved.or.changed \
+	clock_buffer:1:clock.tree.cells.changed \
+	clock_gate:1:clock.tree.cells.changed \
+	truncated:2:ends.before.END.DESIGN
+
+eco-check-cases:
+	@rm -rf $(BUILD)/eco_cases
+	@mkdir -p $(BUILD)/eco_cases
+	@python3 $(ECO_CASES)/make_pairs.py --out $(BUILD)/eco_cases/pairs
+	@diff -r -q -x '*.py' $(ECO_CASES) $(BUILD)/eco_cases/pairs
+	@python3 checks/eco_disturbance.py --frozen $(ECO_CASES)/frozen.def --eco $(ECO_CASES)/clean.def \
+		> $(BUILD)/eco_cases/clean.out 2>&1 \
+		|| { cat $(BUILD)/eco_cases/clean.out; echo "eco_disturbance failed on the clean case"; exit 1; }
+	@for case in $(ECO_CHECK_CASES); do \
+		IFS=: read layout expected reason <<< "$$case"; \
+		out=$(BUILD)/eco_cases/$$layout.out; \
+		python3 checks/eco_disturbance.py --frozen $(ECO_CASES)/frozen.def --eco $(ECO_CASES)/$$layout.def \
+			> $$out 2>&1; status=$$?; \
+		grep '^FAIL' $$out; \
+		if [ $$status -ne $$expected ] || [ $$(grep -c '^FAIL' $$out) -ne 1 ] || ! grep -q "^FAIL: .*$$reason" $$out; then \
+			echo "eco_disturbance did not fail on $$layout as expected"; exit 1; fi; \
+	done; echo "eco_disturbance passed the clean case and failed on every bad one"
+
 clean:
 	rm -rf $(BUILD)
 
@@ -183,7 +215,7 @@ ci:
 	python3 tests/gen_cases.py --out $(CASE_CHECK_DIR)
 	for case in $$(ls $(CASE_CHECK_DIR)); do diff -r -q tests/cases/$$case $(CASE_CHECK_DIR)/$$case || exit 1; done
 	signoff run signoff/$(DESIGN).toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/function
-	$(MAKE) check-cases
+	$(MAKE) check-cases eco-check-cases
 	$(MAKE) ci-flow
 
 # hand-off views

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Holds the routed layout to what CI asks of the flow: every net routed, no router marker, legal
-macros and placement, both supplies connected, every endpoint constrained, no constraint that names
-nothing, and no negative slack that signoff/pending does not list."""
+macros and placement, a buffer at every port, both supplies connected, every endpoint constrained,
+no constraint that names nothing, and no negative slack that signoff/pending does not list."""
 import argparse
 import re
 import sys
@@ -12,6 +12,7 @@ SUPPLIES = ("VDD", "VSS")
 # bank rows must start on an M4 track, so that the memories' pins sit on tracks
 M4_PITCH = 0.048
 KEEPOUT = 30.0
+BUFFERS = ("BUF", "HB")
 
 
 def overlaps(a, b, tolerance=1e-6):
@@ -63,12 +64,27 @@ def macro_faults(layout, masters):
     return len(macros), faults
 
 
+def unbuffered_ports(layout, clock_ports):
+    """Ports whose net meets a cell other than a buffer. Clock inputs go straight to the clock muxes."""
+    found = []
+    for name, connections in layout.nets.items():
+        ports = [pin for inst, pin in connections if inst == "PIN"]
+        if name in SUPPLIES or not ports or set(ports) & clock_ports:
+            continue
+        cells = [inst for inst, pin in connections if inst != "PIN"]
+        if any(cell not in layout.components or not layout.components[cell].master.startswith(BUFFERS)
+               for cell in cells):
+            found.append(ports[0])
+    return sorted(found)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--drc", required=True)
     parser.add_argument("--results", required=True)
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--clock-ports", default="", help="comma-separated clock inputs, which need no buffer")
     arguments = parser.parse_args()
     failures = []
 
@@ -83,6 +99,11 @@ def main():
     print(f"macros {count}, illegal {len(faults)}")
     if faults:
         failures.append(f"{len(faults)} macro faults: {'; '.join(faults[:3])}")
+
+    ports = unbuffered_ports(layout, set(filter(None, arguments.clock_ports.split(","))))
+    print(f"ports without a buffer {len(ports)}")
+    if ports:
+        failures.append(f"{len(ports)} ports meet logic with no buffer, such as {', '.join(ports[:3])}")
 
     try:
         markers = len(re.findall(r"^\s*violation type", open(arguments.drc).read(), re.M))

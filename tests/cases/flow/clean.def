@@ -12,7 +12,15 @@ COMPONENTS 4 ;
     - driver BUFx2_ASAP7_75t_L + PLACED ( 60000 2160 ) FS ;
     - load BUFx2_ASAP7_75t_L + PLACED ( 61080 2160 ) FS ;
 END COMPONENTS
-NETS 1 ;
+PINS 1 ;
+    - in0 + NET in0 + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -24 -24 ) ( 24 24 )
+        + PLACED ( 0 2295 ) N ;
+END PINS
+NETS 2 ;
+    - in0 ( PIN in0 ) ( driver A ) + USE SIGNAL
+      + ROUTED M4 ( 0 2295 ) ( 60300 * ) ;
     - link ( driver Y ) ( load A ) + USE SIGNAL
       + ROUTED M2 ( 60300 2295 ) ( 61200 * ) ;
 END NETS
