@@ -5,8 +5,8 @@ SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 
 run_synthesis = $(SYNTHESIS) tools/synth.tcl
-ROUTE_HOOKS := tools/routed_repair.tcl
-run_layout = ROUTED_REPAIR_HOOK=$(ROUTE_HOOKS) $(LAYOUT) -exit $(1)
+ROUTE_HOOKS := tools/routed_repair.tcl tools/congestion_map.tcl
+run_layout = ROUTED_REPAIR_HOOK=tools/routed_repair.tcl CONGESTION_MAP_HOOK=tools/congestion_map.tcl $(LAYOUT) -exit $(1)
 
 # equivalence of the last netlist with the RTL; scan held off and its outputs taken away
 EQUIVALENCE_DIR := $(BUILD)/eqcheck
