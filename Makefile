@@ -16,7 +16,7 @@ FLOW_SDC := constraints/flow.sdc
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: ci synth floorplan place cts route final signoff ci-flow flow-check-cases picture routed-picture equivalence checks check-cases eco-check-cases clean FORCE
+.PHONY: ci synth floorplan place cts route final signoff ci-flow flow-check-cases picture routed-picture congestion-picture equivalence checks check-cases eco-check-cases clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -97,7 +97,8 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/routed.odb flow/gds.py
 
 # whole sign-off on the routed layout, then the project's own checks and the netlist benches on the final netlist
 signoff: $(BUILD)/final/$(DESIGN).gds
-	signoff run signoff/$(DESIGN).toml --out build/signoff/full
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out build/signoff/full
+	python3 flow/path_excerpt.py build/signoff/full/timing | tee build/signoff/full_paths.txt
 	$(MAKE) checks
 	$(MAKE) sim-scan sim-xcheck GATE_NETLIST=$(BUILD)/final/$(DESIGN).v
 
@@ -115,7 +116,14 @@ picture: $(BUILD)/placed.odb
 	klayout -zz -rd def_path=$(BUILD)/placed.def -rd png_path=doc/images/$(DESIGN)_placed.png -r flow/picture.py
 
 routed-picture: $(BUILD)/final/$(DESIGN).gds
-	klayout -zz -rd def_path=$(BUILD)/final/$(DESIGN).def -rd png_path=doc/images/$(DESIGN)_routed.png -r flow/picture.py
+	klayout -zz -rd gds_path=$< -rd def_path=$(BUILD)/final/$(DESIGN).def \
+		-rd png_path=doc/images/$(DESIGN)_routed.png -r flow/layout_picture.py
+
+# the router's crowded places ahead of global routing, drawn and tabled in 20 um tiles
+congestion-picture: $(BUILD)/routed.odb
+	klayout -zz -rd def_path=$(BUILD)/cts.def -rd report_path=$(BUILD)/congestion_map.rpt \
+		-rd png_path=doc/images/$(DESIGN)_congestion.png -r flow/congestion_picture.py > $(BUILD)/congestion_tiles.txt
+	cat $(BUILD)/congestion_tiles.txt
 
 EQUIVALENCE_NETLIST ?= $(BUILD)/placed.v
 equivalence: $(EQUIVALENCE_NETLIST)

@@ -74,6 +74,23 @@ set_input_delay {*}$scan -min 0 $test_in
 set_output_delay {*}$scan -max [expr {0.50 * $scan_period}] $test_out
 set_output_delay {*}$scan -min 0 $test_out
 
+# In func mode the chains' end flops drive the scan outputs on the functional clocks, within the
+# functional budgets, so the repairs see both relations.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max [expr {0.40 * $core_period}] -add_delay $core_scan_in
+set_input_delay {*}$core -min 0 -add_delay $core_scan_in
+set_output_delay {*}$core -max [expr {0.50 * $core_period}] -add_delay $core_scan_out
+set_output_delay {*}$core -min 0 -add_delay $core_scan_out
+set_input_delay {*}$mgmt -max [expr {0.40 * $mgmt_period}] -add_delay [get_ports {scan_in[15]}]
+set_input_delay {*}$mgmt -min 0 -add_delay [get_ports {scan_in[15]}]
+set_output_delay {*}$mgmt -max [expr {0.50 * $mgmt_period}] -add_delay [get_ports {scan_out[15]}]
+set_output_delay {*}$mgmt -min 0 -add_delay [get_ports {scan_out[15]}]
+
 # resets
 # each raw reset enters its own synchronizer, so only the way to the first stage is bounded
 set_max_delay 900 -ignore_clock_latency -from [get_ports {core_rst_n mgmt_rst_n}]

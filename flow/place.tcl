@@ -9,12 +9,25 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # first placement, then the chains by place
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 source $flow_dir/scan_stitch.tcl
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 # a buffer at every port, then electrical repair and legal places
 buffer_ports
+
+# Timing repair takes out buffers that it finds of no use, port buffers too, so each port buffer
+# and the net from its port are kept as they are through every later repair.
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+        set_dont_touch [list [$buffer getName] [$net getName]]
+    }
+}
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L

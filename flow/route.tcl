@@ -11,7 +11,13 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# global route, judged by its congestion map before detailed routing
+# the map of crowded places ahead of global routing
+if {[info exists ::env(CONGESTION_MAP_HOOK)]} {
+    source $::env(CONGESTION_MAP_HOOK)
+}
+
+# global route, judged by its congestion map before detailed routing; it stops with an error
+# if overflow is left, so no overflow reaches detailed routing
 global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -guide_file $out/global_route.guide
 estimate_parasitics -global_routing
 puts [format "global route: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \

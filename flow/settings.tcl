@@ -22,7 +22,7 @@ set west_pin_floor 44.0
 # power grid
 set rail_width 0.018
 set m5_width 0.12
-set m5_pitch 10.8
+set m5_pitch 5.4
 set m6_width 0.288
 set m6_pitch 10.8
 set m7_width 0.544
