@@ -2,7 +2,7 @@ Opuwo-PFE integration notes
 ===========================
 
 The NIC carries two instances of ``opuwo_pfe``, one for each host port. Each
-instance is a hard block whose supply pins are the M9 straps of its mesh and
+instance is a hard block whose supply pins are the M8 and M9 straps of its mesh and
 whose signal pins lie on M4 to M7. The ports, their timing and the registers are
 given in the interface specification (Opuwo-PFE interface).
 
@@ -71,10 +71,13 @@ it, so the top's budget must leave this share to the block.
 Hand-off views
 --------------
 
-The block is delivered as a hard macro. ``make views`` writes its views from
-the final routed database into ``build/opuwo_pfe/views/``. Every file is named
-after the design, and the files that depend on the corner end in ``_slow``,
-``_typical`` or ``_fast``.
+The block is delivered as a hard macro in two revisions. ``make views`` writes
+the views of each from its final routed database, the 1.07 GHz revision into
+``build/opuwo_pfe/views/`` and the 1.11 GHz revision, made by the timing ECO
+rounds, into ``build/opuwo_pfe_1g11/views/``. The two folders hold the same
+files. Their functional constraints differ only in the core clock period, 934.6
+ps and 900.9 ps. Every file is named after the design, and a file that depends
+on the corner or the mode ends in its name.
 
 .. list-table::
    :header-rows: 1
@@ -86,38 +89,145 @@ after the design, and the files that depend on the corner end in ``_slow``,
    * - ``opuwo_pfe.lef``
      - the abstract: outline, pins and obstructions
    * - ``opuwo_pfe_slow.lib``, ``opuwo_pfe_typical.lib``, ``opuwo_pfe_fast.lib``
-     - the timing view of each corner, one cell ``opuwo_pfe`` in ps and fF
+     - the timing view of each corner, one cell ``opuwo_pfe`` in the library
+       ``opuwo_pfe_slow`` (and so on), in ps and fF
    * - ``opuwo_pfe.v``
      - the flat routed netlist, fill and tap cells included, without supply
        connections
    * - ``opuwo_pfe_slow.spef``, ``opuwo_pfe_typical.spef``, ``opuwo_pfe_fast.spef``
      - the extracted parasitics of every net, coupling capacitances included
-   * - ``opuwo_pfe.sdc``
-     - the functional constraints that the timing views were written with
+   * - ``opuwo_pfe_func.sdc``, ``opuwo_pfe_shift.sdc``
+     - the constraints of each mode, as applied to the routed block
 
-The slow, typical and fast views are timed with the kit's SS, TT and FF cell
-libraries. The memories have a single view, which is used at every corner.
-The kit has one set of extraction rules, so the three SPEF files hold the
-same extraction, and the corner in each name pairs it with its timing view.
+Abstract
+~~~~~~~~
 
-The signal pins lie on M4 to M7: ``desc_*`` and ``fill_*`` on the west edge,
-``pf_*`` and ``hit_*`` on the east edge, and the clocks, resets, register port
-and test pins on the south edge. The north edge has no pins. ``VDD`` and
-``VSS`` are the M9 straps of the block's mesh, 1.6 um wide. Obstructions
-cover the whole block on M1 to M8, so the top level routes nothing across the
-block below M9. M9 has no obstruction, because the top level's M9 straps land
-on the supply pins, and any other M9 wire over the block must keep its
-spacing to them.
+The abstract is a block of 236.736 um by 183.6 um. Its 938 signal pins lie on
+M4 to M7 at the edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+   * - west
+     - the host side, ``desc_*`` and ``fill_*``
+     - 655
+   * - east
+     - the fetch engine side, ``pf_*`` and ``hit_*``
+     - 165
+   * - south
+     - clocks, resets, the register port, ``test_mode``, ``scan_en``,
+       ``scan_in`` and ``scan_out``
+     - 118
+
+The north edge has no pins. ``VDD`` and ``VSS`` are the block's M8 and M9
+mesh, one port each, and the top level can connect to either layer. The straps
+are 1.6 um wide, horizontal on M8 and vertical on M9. The straps of each net
+are 10.8 um apart, and the two nets alternate. Obstructions cover the whole
+block on M1 to M7 and on the threshold-voltage layers, so the top level routes
+nothing across the block below M8. M8 and M9 have no obstruction, because the
+block's signal routing ends on M7 and those layers hold only the supply pins.
+A top-level wire across the block on M8 or M9 must keep its spacing to them.
+
+Timing views
+~~~~~~~~~~~~
 
 Each timing view models the functional mode, with ``scan_en`` and
-``test_mode`` at 0. Each corner is written in a session that loads that
-corner alone, to keep the delays of other corners out of its view, and from
-constraints that put no driving cell on the inputs, so every arc starts at an
-ideal edge on the block's pin and the top level adds the delay of its own
-driver. The delays in the views are not derated: the top level must apply its
-on-chip-variation derates to the ``opuwo_pfe`` cell as to any other cell. The
-bounds of the register port crossings lie inside the block and are not part
-of the views. A path through a port with little margin at the top level
-should be timed flat with the netlist, the SPEF and the constraints, and
-input hold in particular relies on the delay of the outside driver. The shift
-mode has no view.
+``test_mode`` at 0. It gives the setup and hold checks of the inputs and the
+clock-to-output delays of the outputs against ``core_clk`` or ``mgmt_clk``.
+For both clocks it also gives the clock tree paths, the minimum period and the
+pulse width limits. The resets have setup checks only, because they have no
+hold relation to the clocks. ``scan_clk``, ``scan_en``, ``test_mode`` and the
+inputs that the block never reads have no arcs. The unread inputs are the
+reserved bits of ``desc_data`` and ``hit_data`` and the byte offsets of
+``fill_tdata`` and ``cfg_addr``.
+
+The slow, typical and fast views are timed with the kit's SS, TT and FF cell
+libraries. The memories have a single view, which is used at every corner. The
+kit has one set of extraction rules, so the three SPEF files hold the same
+extraction. Each corner is written in a session that loads that corner alone,
+to keep the delays of other corners out of its view. The views are written
+from the functional constraints without their driving cell, so every arc
+starts at an ideal edge on the block's pin and the top level adds the delay of
+its own driver.
+
+The checks of each view (setup, hold, pulse width and period) include the
+block's on-chip-variation derates, 5% on cells and wires and 10% on the
+memories. The delays (clock to output and the clock tree paths) include no
+derate. The top level must derate the delays of the ``opuwo_pfe`` cell as it
+derates any other cell delay, and must apply no check derate
+(``set_timing_derate -cell_check``) to it. No port path passes a memory, so
+the memories' larger derate does not reach the delays. The header comment of
+each Liberty file states the same.
+
+The clock-to-output delay of ``pf_valid`` in the views of the 1.07 GHz
+revision (layout of run 06), at a clock slew of 0 ps and a load of 5 fF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - late (ps)
+     - early (ps)
+   * - slow
+     - 617.6
+     - 595.0
+   * - typical
+     - 453.7
+     - 438.1
+   * - fast
+     - 359.9
+     - 347.7
+
+The bounds of the register port crossings lie inside the block and are not
+part of the views. A path through a port with little margin at the top level
+should be timed flat with the netlist, the SPEF and the constraints. Input hold
+in particular relies on the delay of the outside driver.
+
+Constraints
+~~~~~~~~~~~
+
+``opuwo_pfe_func.sdc`` and ``opuwo_pfe_shift.sdc`` hold the constraints of the
+block's two modes as signed off. They are written from the routed block after
+its parasitics are read. Each port budget refers to the clock pin of the
+register whose clock arrives nearest the mean of its tree (``-reference_pin``),
+so the budgets follow the routed clock tree. The inputs' driving cell is
+written without the name of its library, so each file reads at every corner.
+
+Checks
+~~~~~~
+
+``make views`` ends with a check of each views folder and stops on any fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - checked
+   * - abstract
+     - every signal pin on the edge of its group, ``VDD`` and ``VSS`` with
+       pins on M8 and M9, no obstruction on M8 or M9, and an obstruction over
+       the whole block on each of M1 to M7
+   * - netlist
+     - the ports and their directions as in the abstract
+   * - timing views
+     - every port with the abstract's direction, a clock-to-output arc on
+       every output, a setup check on every input that the netlist reads
+       (except ``scan_clk``, ``scan_en`` and ``test_mode``), the revision's
+       core period and the derate statement in the header, and every output
+       faster at the fast corner than at the slow one
+   * - parasitics
+     - each file names the design and ends after its last net
+   * - layout
+     - the GDS holds the cell ``opuwo_pfe``
+   * - constraints
+     - the functional file gives ``core_clk`` the revision's period, both files
+       refer their budgets to the tree, and both read back without a warning
+       into a fresh session on the routed database
+
+``make views-check-cases`` runs the check on a small set of clean views and on
+one bad file for each fault. It passes only if each bad file fails for its own
+reason. The SPEF files are checked at their header and end only, and the GDS
+is not compared with the abstract.

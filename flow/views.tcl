@@ -5,19 +5,33 @@ source $flow_dir/libraries.tcl
 set out $::env(VIEWS_DIR)
 
 read_db $::env(FINAL_DB)
-set design [[ord::get_db_block] getName]
+set block [ord::get_db_block]
+set design [$block getName]
+
+# supply pins on M8
+# The grid makes only the M9 straps pins. The M8 straps, joined to them by V8, are added to the same
+# pin in this session's copy, so that the top level may land on either layer.
+foreach net_name {VDD VSS} {
+    set bpin [lindex [[$block findBTerm $net_name] getBPins] 0]
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M8" || [$box getWireShapeType] ne "STRIPE"} continue
+            odb::dbBox_create $bpin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+    }
+}
 
 # abstract
 write_abstract_lef -bloat_occupied_layers $out/$design.lef
 
-# The M9 obstruction is taken out again, because M9 holds only the supply pins and the top
-# level's straps land on them.
+# The M8 and M9 obstructions are taken out again, because those layers hold only the supply straps,
+# which are pins now. The top level may route over the block on them.
 set lef_file [open $out/$design.lef]
 set abstract [read $lef_file]
 close $lef_file
 set obstruction_start [string first "\n  OBS\n" $abstract]
 set obstruction [string range $abstract $obstruction_start end]
-regsub {\n    LAYER M9 ;(\n +RECT [^\n]*;)+} $obstruction {} obstruction
+regsub -all {\n    LAYER M[89] ;(\n +RECT [^\n]*;)+} $obstruction {} obstruction
 set lef_file [open $out/$design.lef w]
 puts -nonewline $lef_file [string range $abstract 0 $obstruction_start-1]$obstruction
 close $lef_file
@@ -31,10 +45,3 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -exact
 foreach corner $timing_corners {
     write_spef $out/${design}_$corner.spef
 }
-
-# constraints, with the port budgets referred to the routed clock tree at every corner
-read_spef $out/${design}_slow.spef
-set ::clock_tree_built 1
-read_sdc $::env(VIEWS_SDC)
-set_propagated_clock [all_clocks]
-write_sdc $out/$design.sdc
