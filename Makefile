@@ -223,7 +223,7 @@ ci:
 	python3 tests/gen_cases.py --out $(CASE_CHECK_DIR)
 	for case in $$(ls $(CASE_CHECK_DIR)); do diff -r -q tests/cases/$$case $(CASE_CHECK_DIR)/$$case || exit 1; done
 	signoff run signoff/$(DESIGN).toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/function
-	$(MAKE) check-cases eco-check-cases
+	$(MAKE) check-cases eco-check-cases views-check-cases
 	$(MAKE) ci-flow
 
 # hand-off views

@@ -287,6 +287,28 @@ Signals use M1 to M7, and M8 and M9 carry power. The grid has rails on M1
 and M2, vertical M5 straps that also pick up the macros' M4 supply pins, and
 an M8 and M9 mesh whose top straps are the block's supply pins.
 
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+   * - M1, M2
+     - rails, 0.018 um
+   * - M5
+     - 0.12 um every 5.4 um in the core, every 2.09 um over the memories
+   * - M6
+     - 0.288 um every 10.8 um in the core, every 2.7 um over the memories
+   * - M7
+     - 0.544 um every 21.6 um in the core, a pair every 8.36 um over the memories
+   * - M8, M9
+     - 1.6 um every 10.8 um
+
+The core's M5 pitch is set by the cells beside a macro halo, which cuts the
+core straps: a rail meets a via stack to M5 at most one pitch away, and each
+single stack of V2 to V4 carries the current of that stretch of row. At
+10.8 um the pocket between the tracker row and the first filter column
+dropped 4.46% (run 04); at 5.4 um the worst tile drops 1.86% (run 05).
+
 Budgets
 -------
 
@@ -364,6 +386,12 @@ The macros have 2,144 data, address and enable inputs (16 x 74, 8 x 42 and
 8 x 78, the queue's write mask being tied). With one or two hold cells each
 that is 2,100 to 4,300 cells, counted in the cell budget and placed at the
 channel mouths.
+
+The layouts put in more, and elsewhere. Run 05 has 6,388 hold cells after
+the tree and 6,998 after routing, and their chains end mostly on scan inputs
+(about 1,780) and register data inputs (about 900), where the scan hops and
+the skew between neighbouring registers leave less than the 10 ps margin of
+the tree stage. The count moves by some 1,500 with the placement alone.
 
 Test
 ----

@@ -56,3 +56,39 @@ estimate.
      - 67 at global route
      - 0 router, 0 deck
      - 12,979 (89,300 cells)
+   * - 05
+     - closure layout
+     - routed, GDS, sign-off of ir, slack and electrical
+     - +32.7
+     - 0
+     - +5.8
+     - 45 in the update after repair, 0 at its end
+     - 0 router
+     - 13,080 (90,238 cells)
+   * - 05a
+     - closure layout, memory clock try (not kept)
+     - routed
+     - +1.2 (flow)
+     - 0
+     - -6.2 (flow)
+     - not read
+     - 0 router
+     -
+   * - 05b
+     - closure layout, run 04 constraints (hold cell count only)
+     - clock tree
+     - +25.7 (estimate)
+     - 0
+     - +10.0 (estimate)
+     -
+     -
+     - 7,619 hold cells
+   * - 06
+     - clean sign-off
+     - clean checkout to GDS, whole sign-off: PASS
+     - +32.7
+     - 0
+     - +5.8
+     - 45 in the update after repair, 0 at its end
+     - 0 router, 0 deck
+     - 13,080 (90,238 cells)

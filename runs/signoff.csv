@@ -3,16 +3,16 @@ opuwo_pfe,bench_desc_latency_cycles,10
 opuwo_pfe,bench_desc_per_cycle,1
 opuwo_pfe,bench_fill_latency_cycles,8
 opuwo_pfe,bench_fill_lines_per_cycle,1
-opuwo_pfe,cell_area_um2,12978.8
+opuwo_pfe,cell_area_um2,13079.8
 opuwo_pfe,core_area_um2,41667.5
 opuwo_pfe,die_area_um2,43464.7
 opuwo_pfe,excepted_endpoints,4828
 opuwo_pfe,exceptions,12
-opuwo_pfe,hold_slack_ns,0.005187
+opuwo_pfe,hold_slack_ns,0.00576
 opuwo_pfe,max_delays_ns,0.9
 opuwo_pfe,period_ns,0.9346
-opuwo_pfe,power_mw,196.985
-opuwo_pfe,setup_slack_ns,-0.007423
+opuwo_pfe,power_mw,197.017
+opuwo_pfe,setup_slack_ns,0.032684
 opuwo_pfe,synth_cells,70183
 opuwo_pfe,timed_endpoints,57942
-opuwo_pfe,wire_length_um,1.01221e+06
+opuwo_pfe,wire_length_um,1.00823e+06
