@@ -61,12 +61,68 @@ registered at the block's edge and may be driven straight from a register of
 the neighbouring block within the input budgets of the interface
 specification.
 
+Port timing and pin sides
+-------------------------
+
+Every port is timed against the clock of its side, with the share of the
+period that the neighbouring block may use outside. The budgets hold for both
+revisions, at 934.6 ps and at 900.9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - outside, input
+     - outside, output
+   * - ``desc_*``, ``fill_*``
+     - west
+     - ``core_clk``
+     - 40%
+     - 50%
+   * - ``pf_*``, ``hit_*``
+     - east
+     - ``core_clk``
+     - 45%
+     - 50%
+   * - ``cfg_*``
+     - south
+     - ``mgmt_clk``
+     - 2,000 ps
+     - 2,000 ps
+   * - ``scan_in``, ``scan_out``
+     - south
+     - ``scan_clk`` in test, the chain's clock in function
+     - 40%
+     - 50%
+
+The budgets refer to the mean arrival of the clock tree at the block's
+registers, and the minimum delay outside is 0 on every port. Inputs are
+driven in the constraints by a ``BUFx4_ASAP7_75t_R`` and outputs carry 5 fF.
+The resets are bounded to 900 ps to their synchronizers' first stages.
+
 Power
 -----
 
-The static drop limit of 3% of the supply is the block's own share. The NIC's
-top level carries its own drop from its bumps to the block's pins on top of
-it, so the top's budget must leave this share to the block.
+``VDD`` and ``VSS`` are the M8 and M9 straps of the block's mesh, 1.6 um wide
+at a pitch of 10.8 um, and the top level connects to them on either layer.
+The static drop limit of 3% of the supply is the block's own share, from its
+M9 pins to its cells. The block uses 1.86% on ``VDD`` and 1.43% on ``VSS`` at
+its workload power of 197 mW (run 06). The NIC's top level carries its own
+drop from its bumps to the block's pins on top of it, so the top's budget
+must leave this share to the block.
+
+Keep-out
+--------
+
+The northeast corner, 30 x 30 um, holds no cells, macros or pins of the block
+and is left for the NIC's process and thermal monitor. Wires may cross it: the
+block's supply mesh on M8 and M9 and some of its M2 to M7 routing do, and the
+abstract obstructs the corner on M1 to M7 as it does the rest of the block. A
+monitor drawn into the corner at the top level therefore needs the corner
+cleared of the block's wires and obstructions first, which neither revision
+does.
 
 Hand-off views
 --------------
