@@ -16,7 +16,7 @@ FLOW_SDC := constraints/flow.sdc
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: ci synth floorplan place cts route final signoff ci-flow flow-check-cases picture routed-picture congestion-picture equivalence checks check-cases eco-check-cases clean FORCE
+.PHONY: ci synth floorplan place cts route final signoff ci-flow flow-check-cases picture routed-picture congestion-picture release equivalence checks check-cases eco-check-cases clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -96,11 +96,21 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/routed.odb flow/gds.py
 	mv $@.new $@
 
 # whole sign-off on the routed layout, then the project's own checks and the netlist benches on the final netlist
+# The 1.11 GHz revision follows from the ECO rounds on the signed-off 1.07 GHz database.
 signoff: $(BUILD)/final/$(DESIGN).gds
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out build/signoff/full
 	python3 flow/path_excerpt.py build/signoff/full/timing | tee build/signoff/full_paths.txt
 	$(MAKE) checks
 	$(MAKE) sim-scan sim-xcheck GATE_NETLIST=$(BUILD)/final/$(DESIGN).v
+	$(MAKE) eco eco-checks
+	signoff run $(ECO_SIGNOFF) -j $(THREADS) --record --out build/signoff/full_1g11
+	python3 flow/path_excerpt.py build/signoff/full_1g11/timing | tee build/signoff/full_1g11_paths.txt
+	$(MAKE) sim-scan sim-xcheck GATE_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v
+
+# the release bars on both revisions, against the figures that make signoff recorded
+release:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --release --out build/signoff/release
+	signoff run $(ECO_SIGNOFF) -j $(THREADS) --release --out build/signoff/release_1g11
 
 # the flow at full size through detailed routing, as CI runs it
 ci-flow: flow-check-cases $(BUILD)/routed.odb
@@ -226,5 +236,6 @@ ci:
 	$(MAKE) check-cases eco-check-cases views-check-cases
 	$(MAKE) ci-flow
 
-# hand-off views
+# the 1.11 GHz revision and the hand-off views of both
+include eco/eco.mk
 include flow/views.mk

@@ -379,6 +379,59 @@ SLVT cells may be at most 32% of the cells in both revisions. The ECO may
 change or add at most 4% of the instances, so it can raise the SLVT share by
 at most 4 points, and the 1.07 GHz revision may use up to about 27%.
 
+The 1.11 GHz revision
+~~~~~~~~~~~~~~~~~~~~~
+
+The 1.11 GHz revision is made from the routed 1.07 GHz database by timing ECO
+rounds. The RTL, constraints and flow scripts of the 1.07 GHz revision are not
+changed, so ``make final`` still rebuilds that database, and ``make eco``
+reads it and writes ``build/opuwo_pfe_1g11/final``. The func constraints are
+``constraints/func.sdc`` with the core period set to 900.9 ps, generated into
+the build folder by make, with the same port percentages, 28 ps setup and 8 ps
+hold uncertainty and 5% derates. Shift mode keeps ``constraints/shift.sdc``.
+The revision is signed off with ``signoff/opuwo_pfe_1g11.toml``, which
+includes the same limits and holds logic, ports, pins, pin order, outline and
+clock tree to the frozen database.
+
+Each round reads the database of the round before and that database's sign-off
+parasitics. It takes the endpoints whose slack is under the round's target and
+may change only cells in their fan-in cones. The clock nets, every cell on them
+and the registers keep their cells, because a register of another size moves
+its clock pin and with it the wire of the clock tree. Only new and changed
+cells are legalized, nets whose pins changed or moved are routed again, and
+the rows are filled once more. Each round's netlist must be proved equivalent
+to the frozen routed netlist, with registers paired by name, before the next
+round starts. Round 1 uses sizes and threshold swaps, and round 2 adds buffers
+and clones. Both add hold cells only where an endpoint misses hold.
+
+An instance is a component of the frozen routed database other than a fill or
+tap cell, so the 32 macros count (90,270 in run 06). An instance is touched
+when a round adds it, removes it or gives it another cell (another size or
+threshold voltage). A cell that only moves is held to the 5 um bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - limit
+     - checked by
+   * - changes
+     - sizes, threshold swaps, buffers and clones; macros, pins, clock trees
+       and power grid unchanged
+     - ``[frozen]`` in sign-off, ``checks/eco_disturbance.py``
+   * - instances touched over all rounds
+     - at most 4% of the frozen instances (3,610)
+     - ``checks/eco_disturbance.py``, a sign-off goal
+   * - distance of a moved cell from its frozen place
+     - under 5 um
+     - ``checks/eco_disturbance.py``, each round
+   * - SLVT share after the final round
+     - at most 32% of the standard cells
+     - ``checks/vt_utilization.py``
+   * - logic
+     - each round equivalent to the frozen routed netlist
+     - ``make eco``
+
 Hold cells
 ~~~~~~~~~~
 

@@ -1,0 +1,323 @@
+set eco_dir [file dirname [file normalize [info script]]]
+set flow_dir [file join [file dirname $eco_dir] flow]
+set platform $::env(PLATFORM_DIR)
+set timing_corners {slow fast}
+source $flow_dir/libraries.tcl
+set_thread_count $::env(ECO_THREADS)
+source $eco_dir/rounds.tcl
+set round $::env(ECO_ROUND)
+set plan [dict get $eco_rounds $round]
+set setup_target [dict get $plan setup_target]
+set hold_target [dict get $plan hold_target]
+set moves [dict get $plan moves]
+set out $::env(ECO_ROUND_DIR)
+
+read_db $::env(ECO_INPUT_DB)
+set block [ord::get_db_block]
+
+# The parasitics come before the constraints, because the port budgets take their reference
+# registers from the clock arrivals at the moment the SDC is read.
+read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
+read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set summary [open $out/round.txt w]
+puts $summary "round $round"
+puts $summary "moves $moves"
+puts $summary [format "input_setup_wns_ps %.1f" [worst_slack -max -corner slow]]
+puts $summary [format "input_setup_tns_ps %.1f" [total_negative_slack -max -corner slow]]
+puts $summary [format "input_hold_wns_ps %.1f" [worst_slack -min -corner fast]]
+
+proc ends_under {side corner target} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max $target] {
+        lappend ends [$path endpoint]
+    }
+    return $ends
+}
+
+# paths of the input database
+set setup_ends [ends_under max slow $setup_target]
+set hold_ends [ends_under min fast $hold_target]
+puts $summary "input_setup_ends [llength $setup_ends]"
+puts $summary "input_hold_ends [llength $hold_ends]"
+report_checks -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $setup_target -format end > $out/setup_ends_in.txt
+report_checks -path_delay max -corner slow -group_path_count 50 -slack_max $setup_target \
+    -fields {slew capacitance fanout} > $out/setup_paths_in.txt
+report_checks -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $hold_target -format end > $out/hold_ends_in.txt
+
+if {![llength $setup_ends] && ![llength $hold_ends]} {
+    puts $summary "edits none"
+    close $summary
+    write_db $out/opuwo_pfe.odb
+    write_def $out/opuwo_pfe.def
+    write_verilog $out/opuwo_pfe.v
+    exit
+}
+
+remove_fillers
+
+# placement and connections before the edits
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+proc pin_nets {block} {
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
+            }
+        }
+    }
+    return $nets
+}
+set nets_before [pin_nets $block]
+
+# Cells outside the fan-in cones of the chosen ends, and nets that touch no cell of a cone, are
+# marked dont_touch, and so are the clock nets and every cell on them. Registers keep their cells
+# too, because another size moves the clock pin and with it the wire of the clock tree. The repairs
+# shift neighbours by a site to make room for a larger cell, so the cells outside the cones are
+# also locked while they run.
+proc keep_outside {block ends} {
+    set cone [dict create]
+    foreach inst [get_fanin -to $ends -only_cells] {
+        dict set cone [get_full_name $inst] 1
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $cone [$inst getName]]} continue
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held [list $inst placed]
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch]} continue
+        set clock [expr {[$net getSigType] eq "CLOCK"}]
+        set inside 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[dict exists $cone [$inst getName]]} {
+                set inside 1
+            }
+            if {$clock && ![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                lappend held $inst
+            }
+            if {$clock && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend held [list $inst placed]
+            }
+        }
+        if {$clock || !$inside} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    return $held
+}
+
+proc release {held} {
+    foreach object $held {
+        if {[llength $object] == 2} {
+            [lindex $object 0] setPlacementStatus PLACED
+        } else {
+            $object setDoNotTouch 0
+        }
+    }
+}
+
+global_route -start_incremental
+
+# setup repair on the chosen cones
+set setup_options [list -setup -setup_margin $setup_target -skip_pin_swap -skip_remap \
+    -skip_buffer_removal -skip_cell_moves -skip_last_gasp]
+if {"vt" ni $moves} {
+    lappend setup_options -skip_vt_swap
+}
+if {"buffer" ni $moves} {
+    lappend setup_options -skip_buffering
+}
+if {"clone" ni $moves} {
+    lappend setup_options -skip_gate_cloning
+}
+if {[llength $setup_ends]} {
+    set held [keep_outside $block $setup_ends]
+    repair_timing {*}$setup_options
+    release $held
+}
+
+# hold at the fast corner, on the ends that miss it now
+set hold_ends [ends_under min fast $hold_target]
+puts $summary "hold_ends_after_setup [llength $hold_ends]"
+if {[llength $hold_ends]} {
+    set held [keep_outside $block $hold_ends]
+    repair_timing -hold -hold_margin $hold_target -hold_missed_only -skip_pin_swap -skip_remap \
+        -skip_buffer_removal -skip_cell_moves
+    release $held
+}
+
+# what changed
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend added $inst
+    } elseif {[[$inst getMaster] getName] ne [lindex [dict get $before $name] 0]} {
+        lappend resized $inst
+    }
+}
+set removed {}
+dict for {name record} $before {
+    if {[$block findInst $name] eq "NULL"} {
+        lappend removed $name
+    }
+}
+if {[llength $removed]} {
+    error "round $round removed [llength $removed] instances of its input, starting with [lindex $removed 0]"
+}
+
+# Only new and resized cells, and neighbours that the repairs shifted, move while the edits are
+# legalized.
+set unit [$block getDbUnitsPerMicron]
+proc move_um {inst record unit} {
+    lassign $record master x y
+    lassign [$inst getLocation] new_x new_y
+    expr {double(abs($new_x - $x) + abs($new_y - $y)) / $unit}
+}
+set changed [dict create]
+foreach inst [concat $added $resized] {
+    dict set changed [$inst getName] 1
+}
+dict for {name record} $before {
+    set inst [$block findInst $name]
+    if {![dict exists $changed $name] && [move_um $inst $record $unit] > 0} {
+        dict set changed $name 1
+    }
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement 5
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# moves against the input database
+set moved {}
+set largest_move 0.0
+dict for {name record} $before {
+    set inst [$block findInst $name]
+    set move [move_um $inst $record $unit]
+    if {$move > 0} {
+        lappend moved $inst
+        set largest_move [expr {max($largest_move, $move)}]
+    }
+}
+if {$largest_move >= 5.0} {
+    error [format "round %s moved a cell %.3f um, against a bound of 5 um" $round $largest_move]
+}
+
+# A threshold swap in place keeps every pin shape, so its wires stay. Nets of new, moved or
+# resized cells, and nets that gained or lost a pin, are routed again.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(L|SL|R)$} $master {} base
+    return $base
+}
+set reroute [dict create]
+foreach inst [concat $added $resized $moved] {
+    if {$inst in $resized && $inst ni $moved} {
+        set old_master [lindex [dict get $before [$inst getName]] 0]
+        if {[footprint $old_master] eq [footprint [[$inst getMaster] getName]]} continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set reroute [$net getName] 1
+        }
+    }
+}
+set nets_after [pin_nets $block]
+dict for {pin net} $nets_before {
+    if {![dict exists $nets_after $pin] || [dict get $nets_after $pin] ne $net} {
+        dict set reroute $net 1
+    }
+}
+dict for {pin net} $nets_after {
+    if {![dict exists $nets_before $pin] || [dict get $nets_before $pin] ne $net} {
+        dict set reroute $net 1
+    }
+}
+foreach name [dict keys $reroute] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getSigType] eq "CLOCK"} {
+        error "round $round changed the clock net $name"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+set edits [open $out/edits.txt w]
+foreach inst $resized {
+    set record [dict get $before [$inst getName]]
+    puts $edits [format "resized %s %s %s %.3f" [$inst getName] [lindex $record 0] [[$inst getMaster] getName] \
+        [move_um $inst $record $unit]]
+}
+foreach inst $moved {
+    if {$inst in $resized} continue
+    puts $edits [format "moved %s %s %.3f" [$inst getName] [[$inst getMaster] getName] \
+        [move_um $inst [dict get $before [$inst getName]] $unit]]
+}
+foreach inst $added {
+    puts $edits [format "added %s %s" [$inst getName] [[$inst getMaster] getName]]
+}
+close $edits
+puts $summary "instances_resized [llength $resized]"
+puts $summary "instances_added [llength $added]"
+puts $summary "instances_moved [llength $moved]"
+puts $summary [format "largest_move_um %.3f" $largest_move]
+puts $summary "nets_rerouted [dict size $reroute]"
+
+# incremental routes of the changed nets
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+detailed_route -output_drc $out/detail_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+drt::check_drc -output_file $out/route_drc.rpt
+
+# Slack after the edits, on the input's parasitics with estimates for the nets routed again. The
+# router's own extraction reads 10 to 20 ps below sign-off here, so the round is judged by sign-off.
+puts $summary [format "estimated_setup_wns_ps %.1f" [worst_slack -max -corner slow]]
+puts $summary [format "estimated_setup_tns_ps %.1f" [total_negative_slack -max -corner slow]]
+puts $summary [format "estimated_hold_wns_ps %.1f" [worst_slack -min -corner fast]]
+report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew capacitance fanout} > $out/setup_paths_out.txt
+close $summary
+
+write_db $out/opuwo_pfe.odb
+write_def $out/opuwo_pfe.def
+write_verilog $out/opuwo_pfe.v
