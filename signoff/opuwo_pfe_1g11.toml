@@ -112,6 +112,10 @@ names = [
 ]
 reason = "a pointer candidate takes word bits 47 to 6 as its line, so the byte offset within the line is never read"
 
+# the workload runs the core clock at the revision's period
+[power]
+workload = "test=workload +period_ns=0.9009"
+
 # the 1.11 GHz revision
 [[goal]]
 figure = "period_ns"
