@@ -108,8 +108,9 @@ Power
 ``VDD`` and ``VSS`` are the M8 and M9 straps of the block's mesh, 1.6 um wide
 at a pitch of 10.8 um, and the top level connects to them on either layer.
 The static drop limit of 3% of the supply is the block's own share, from its
-M9 pins to its cells. The block uses 1.86% on ``VDD`` and 1.43% on ``VSS`` at
-its workload power of 197 mW (run 06). The NIC's top level carries its own
+M9 pins to its cells. The 1.07 GHz revision uses 1.86% on ``VDD`` and 1.43% on
+``VSS`` at its workload power of 197.0 mW (run 06), and the 1.11 GHz revision
+1.92% and 1.48% at 202.7 mW (run 07). The NIC's top level carries its own
 drop from its bumps to the block's pins on top of it, so the top's budget
 must leave this share to the block.
 

@@ -92,3 +92,21 @@ estimate.
      - 45 in the update after repair, 0 at its end
      - 0 router, 0 deck
      - 13,080 (90,238 cells)
+   * - 06r
+     - clean sign-off (release bars, 1.07 GHz)
+     - whole sign-off with --release: PASS
+     - +32.7
+     - 0
+     - +5.8
+     - as run 06
+     - 0 router, 0 deck
+     - as run 06
+   * - 07
+     - 1.11 GHz by ECO
+     - clean checkout, both revisions, ECO rounds, whole sign-off of each: PASS
+     - +5.2 at 900.9 ps
+     - 0
+     - +5.8
+     - as run 06 (layout unchanged but 4 cells)
+     - 0 router, 0 deck
+     - 13,080 (90,238 cells)
