@@ -152,3 +152,19 @@ The worst paths are the tracker bank address from the initialization
 sequencer and the fill broadcast into the first lane's region compare, both
 met with 5 ps in hand. Round 1 raised the stride adder from -1.2 ps to more
 than 10 ps.
+
+Release runs
+------------
+
+``signoff run signoff/opuwo_pfe.toml --release`` on the 1.07 GHz layout
+(run 06r, in the working checkout) and ``signoff run
+signoff/opuwo_pfe_1g11.toml --release`` on the 1.11 GHz layout (in the clone
+of this run) both passed, each in 32 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS opuwo_pfe: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+   SIGNOFF PASS opuwo_pfe_1g11: 30 passed; not applicable: antenna, rebuilt,
+   levels, faults
+

@@ -110,3 +110,12 @@ estimate.
      - as run 06 (layout unchanged but 4 cells)
      - 0 router, 0 deck
      - 13,080 (90,238 cells)
+   * - 07r
+     - 1.11 GHz by ECO (release bars)
+     - whole sign-off with --release: PASS
+     - +5.2 at 900.9 ps
+     - 0
+     - +5.8
+     - as run 07
+     - 0 router, 0 deck
+     - as run 07
