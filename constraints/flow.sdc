@@ -4,7 +4,11 @@ set scan_period 10000.0
 
 # core clock
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-set_clock_uncertainty -setup 28 [get_clocks core_clk]
+# Setup uncertainty is 3% of the period, and never under the specification's floor of 28 ps:
+# 28.04 ps at 934.6 ps. At the 900.9 ps of the 1.11 GHz revision 3% is 27.03 ps, so the floor of
+# 28 ps holds there.
+set core_setup_uncertainty [expr {max(28.0, 0.03 * $core_period)}]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # management clock
