@@ -5,9 +5,9 @@ import os
 import re
 import sys
 
+from keepout import open_area
 from layout_read import overlaps, read_def, read_lef
 
-KEEPOUT = 30.0
 START_UTILIZATION = (62.0, 64.0)
 SCAN_CHAINS = 16
 SIDES = [("left", ("desc_", "fill_")), ("right", ("pf_", "hit_"))]
@@ -151,7 +151,8 @@ def main():
     failures = []
     die = layout.die
 
-    keepout = (die[2] - KEEPOUT, die[3] - KEEPOUT, die[2], die[3])
+    # the monitor's corner and its clearance
+    keepout = open_area(die[2], die[3])
     for component in layout.components.values():
         if component.x is not None and overlaps(layout.box(component, masters), keepout):
             failures.append(f"{component.name} lies in the keep-out")

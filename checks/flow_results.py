@@ -6,12 +6,12 @@ import argparse
 import re
 import sys
 
+from keepout import open_area
 from layout_read import read_def, read_lef
 
 SUPPLIES = ("VDD", "VSS")
 # bank rows must start on an M4 track, so that the memories' pins sit on tracks
 M4_PITCH = 0.048
-KEEPOUT = 30.0
 BUFFERS = ("BUF", "HB")
 
 
@@ -43,7 +43,7 @@ def listed(rows, kind):
 def macro_faults(layout, masters):
     faults = []
     die = layout.die
-    keepout = (die[2] - KEEPOUT, die[3] - KEEPOUT, die[2], die[3])
+    keepout = open_area(die[2], die[3])
     macros = [component for component in layout.components.values() if masters[component.master].block]
     for macro in macros:
         if macro.x is None or macro.status != "FIXED":

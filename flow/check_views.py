@@ -7,11 +7,13 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks"))
+import keepout  # noqa: E402
+
 CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift")
 SUPPLIES = ("VDD", "VSS")
 SUPPLY_LAYERS = ("M8", "M9")
-OBSTRUCTED_LAYERS = tuple(f"M{index}" for index in range(1, 8))
 EDGE_PREFIXES = {"west": ("desc_", "fill_"), "east": ("pf_", "hit_")}
 EDGE_TOLERANCE = 0.001
 FIGURE_PORT = "pf_valid"
@@ -101,11 +103,7 @@ def check_lef(path, faults):
     for layer in SUPPLY_LAYERS:
         if layer in obstructions:
             faults.append(f"obstruction on {layer}, which holds only the supply pins")
-    for layer in OBSTRUCTED_LAYERS:
-        whole = any(x1 <= 0 and y1 <= 0 and x2 >= width and y2 >= height
-                    for x1, y1, x2, y2 in obstructions.get(layer, []))
-        if not whole:
-            faults.append(f"no obstruction over the block on {layer}")
+    keepout.check_lef(path, faults)
     ports = {}
     misplaced = []
     for name, pin in sorted(pins.items()):

@@ -96,7 +96,7 @@ $(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_rules,$(VIEWS_DIR_$(revi
 VIEW_CASES := tests/cases/views
 VIEW_CHECK_CASES := \
 	lef=m8_obstruction.lef:obstruction.on.M8 \
-	lef=missing_obstruction.lef:no.obstruction.over.the.block.on.M5 \
+	lef=missing_obstruction.lef:LEF..no.obstruction.on.M5 \
 	lef=m9_supply_only.lef:VDD.has.no.pin.on.M8 \
 	lef=pin_wrong_side.lef:hit_valid.lies.on.the.west.edge \
 	lef=empty.lef:empty.lef.is.missing.or.empty \

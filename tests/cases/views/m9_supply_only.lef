@@ -137,27 +137,38 @@ MACRO opuwo_pfe
   END VSS
   OBS
     LAYER LVTN ;
-     RECT  0 0 236.736 183.6 ;
+     RECT  0 0 236.736 153.528 ;
+     RECT  0 153.528 206.664 183.600 ;
     LAYER LVTP ;
-     RECT  0 0 236.736 183.6 ;
+     RECT  0 0 236.736 153.528 ;
+     RECT  0 153.528 206.664 183.600 ;
     LAYER SLVTN ;
-     RECT  0 0 236.736 183.6 ;
+     RECT  0 0 236.736 153.528 ;
+     RECT  0 153.528 206.664 183.600 ;
     LAYER SLVTP ;
-     RECT  0 0 236.736 183.6 ;
+     RECT  0 0 236.736 153.528 ;
+     RECT  0 153.528 206.664 183.600 ;
     LAYER M1 ;
-     RECT  0 0 236.736 183.6 ;
+     RECT  0 0 236.736 153.528 ;
+     RECT  0 153.528 206.664 183.600 ;
     LAYER M2 ;
-     RECT  0 0 236.736 183.6 ;
+     RECT  0 0 236.736 153.528 ;
+     RECT  0 153.528 206.664 183.600 ;
     LAYER M3 ;
-     RECT  0 0 236.736 183.6 ;
+     RECT  0 0 236.736 153.528 ;
+     RECT  0 153.528 206.664 183.600 ;
     LAYER M4 ;
-     RECT  0 0 236.736 183.6 ;
+     RECT  0 0 236.736 153.528 ;
+     RECT  0 153.528 206.664 183.600 ;
     LAYER M5 ;
-     RECT  0 0 236.736 183.6 ;
+     RECT  0 0 236.736 153.528 ;
+     RECT  0 153.528 206.664 183.600 ;
     LAYER M6 ;
-     RECT  0 0 236.736 183.6 ;
+     RECT  0 0 236.736 153.528 ;
+     RECT  0 153.528 206.664 183.600 ;
     LAYER M7 ;
-     RECT  0 0 236.736 183.6 ;
+     RECT  0 0 236.736 153.528 ;
+     RECT  0 153.528 206.664 183.600 ;
   END
 END opuwo_pfe
 END LIBRARY
