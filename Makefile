@@ -16,7 +16,7 @@ FLOW_SDC := constraints/flow.sdc
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: ci synth floorplan place cts route final signoff ci-flow flow-check-cases picture routed-picture congestion-picture release equivalence checks check-cases eco-check-cases clean FORCE
+.PHONY: ci keepout-check-cases synth floorplan place cts route final signoff ci-flow flow-check-cases picture routed-picture corner-picture congestion-picture release equivalence checks check-cases eco-check-cases clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -101,6 +101,7 @@ signoff: $(BUILD)/final/$(DESIGN).gds
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out build/signoff/full
 	python3 flow/path_excerpt.py build/signoff/full/timing | tee build/signoff/full_paths.txt
 	$(MAKE) checks
+	python3 checks/keepout.py --def $(BUILD)/final/$(DESIGN).def --gds $(BUILD)/final/$(DESIGN).gds
 	$(MAKE) sim-scan sim-xcheck GATE_NETLIST=$(BUILD)/final/$(DESIGN).v
 	$(MAKE) eco eco-checks
 	signoff run $(ECO_SIGNOFF) -j $(THREADS) --record --out build/signoff/full_1g11
@@ -118,6 +119,7 @@ ci-flow: flow-check-cases $(BUILD)/routed.odb
 		$(call run_layout,flow/flow_checks.tcl) > $(BUILD)/flow_checks.log 2>&1 || { tail -20 $(BUILD)/flow_checks.log; false; }
 	python3 checks/flow_results.py --def $(BUILD)/routed.def --drc $(BUILD)/route_drc.rpt \
 		--results $(BUILD)/flow_checks.txt --pending signoff/pending --clock-ports $(CLOCK_PORTS)
+	python3 checks/keepout.py --def $(BUILD)/routed.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff/early
 	$(MAKE) checks
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/routed.v
@@ -128,6 +130,11 @@ picture: $(BUILD)/placed.odb
 routed-picture: $(BUILD)/final/$(DESIGN).gds
 	klayout -zz -rd gds_path=$< -rd def_path=$(BUILD)/final/$(DESIGN).def \
 		-rd png_path=doc/images/$(DESIGN)_routed.png -r flow/layout_picture.py
+
+# a close-up of the monitor's corner in the routed layout
+corner-picture: $(BUILD)/final/$(DESIGN).gds
+	klayout -zz -rd gds_path=$< -rd def_path=$(BUILD)/final/$(DESIGN).def -rd view=corner \
+		-rd png_path=doc/images/$(DESIGN)_corner.png -r flow/layout_picture.py
 
 # the router's crowded places ahead of global routing, drawn and tabled in 20 um tiles
 congestion-picture: $(BUILD)/routed.odb
@@ -148,6 +155,7 @@ checks: $(BUILD)/placed.odb
 	python3 checks/floorplan_targets.py $(BUILD)/placed.def --floorplan-def $(BUILD)/floorplan.def --chains
 	python3 checks/channel_density.py $(BUILD)/placed.def
 	python3 checks/vt_utilization.py $(BUILD)/placed.def
+	python3 checks/keepout.py --def $(BUILD)/placed.def
 
 CHECK_CASES := \
 	floorplan_targets:keepout_cell:lies.in.the.keep-out \
@@ -222,6 +230,38 @@ eco-check-cases:
 			echo "eco_disturbance did not fail on $$layout as expected"; exit 1; fi; \
 	done; echo "eco_disturbance passed the clean case and failed on every bad one"
 
+# the keep-out check on small layouts, each bad in one way; the GDS cases are streamed from DEF cases
+KEEPOUT_CASES := tests/cases/keepout
+KEEPOUT_CHECK_CASES := \
+	def=wire.def:DEF..1.shapes.on.M4.in.the.corner \
+	def=via.def:DEF..1.shapes.on.V4.in.the.corner \
+	def=strap.def:DEF..1.shapes.on.M5.in.the.corner \
+	def=no_mesh.def:DEF..no.M8.supply.strap.crosses.the.corner \
+	gds=via.gds:GDS..1.shapes.on.V4.in.the.corner \
+	gds=strap.gds:GDS..1.shapes.on.M5.in.the.corner \
+	lef=obstruction.lef:LEF..obstruction.on.M1.in.the.corner
+
+keepout-check-cases:
+	@rm -rf $(BUILD)/keepout_cases
+	@mkdir -p $(BUILD)/keepout_cases
+	@for layout in clean via strap; do \
+		python3 $(KEEPOUT_CASES)/stream.py $(KEEPOUT_CASES)/$$layout.def $(BUILD)/keepout_cases/$$layout.gds \
+			> $(BUILD)/keepout_cases/$$layout.stream.log 2>&1 || { cat $(BUILD)/keepout_cases/$$layout.stream.log; exit 1; }; \
+	done
+	@python3 checks/keepout.py --def $(KEEPOUT_CASES)/clean.def --gds $(BUILD)/keepout_cases/clean.gds \
+		--lef tests/cases/views/clean/opuwo_pfe.lef > $(BUILD)/keepout_cases/clean.out 2>&1 \
+		|| { cat $(BUILD)/keepout_cases/clean.out; echo "keepout failed on the clean case"; exit 1; }
+	@for case in $(KEEPOUT_CHECK_CASES); do \
+		IFS=: read given reason <<< "$$case"; \
+		kind=$${given%%=*}; name=$${given#*=}; path=$(KEEPOUT_CASES)/$$name; \
+		if [ $$kind = gds ]; then path=$(BUILD)/keepout_cases/$$name; fi; \
+		out=$(BUILD)/keepout_cases/$$name.out; \
+		python3 checks/keepout.py --$$kind $$path > $$out 2>&1; status=$$?; \
+		grep '^FAIL' $$out; \
+		if [ $$status -ne 1 ] || ! grep -q "^FAIL: .*$$reason" $$out; then \
+			echo "keepout did not fail on $$name as expected"; exit 1; fi; \
+	done; echo "keepout passed the clean case and failed on every bad one"
+
 clean:
 	rm -rf $(BUILD)
 
@@ -233,7 +273,7 @@ ci:
 	python3 tests/gen_cases.py --out $(CASE_CHECK_DIR)
 	for case in $$(ls $(CASE_CHECK_DIR)); do diff -r -q tests/cases/$$case $(CASE_CHECK_DIR)/$$case || exit 1; done
 	signoff run signoff/$(DESIGN).toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/function
-	$(MAKE) check-cases eco-check-cases views-check-cases
+	$(MAKE) check-cases eco-check-cases views-check-cases keepout-check-cases
 	$(MAKE) ci-flow
 
 # the 1.11 GHz revision and the hand-off views of both

@@ -8,41 +8,38 @@ link_design opuwo_pfe
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 
-# outline from the synthesized area
+# the frozen outline
 set block [ord::get_db_block]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {0.216 * round(sqrt($core_area * $aspect) / 0.216)}]
-set core_height [expr {2.16 * round($core_width / $aspect / 2.16)}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# corner keep-out, kept clear of cells, macros and pins; its rows are cut back so that it gets no taps
+# The monitor's corner and its clearance are left open on M1 to M7: no rows, so no cells or taps,
+# a hard placement blockage, and routing obstructions on M1 to M7 and V1 to V6 that global and detailed
+# routing, every repair and the ECO rounds keep out of. The grid is cut back in grid.tcl.
 set keepout_left [expr {$die_width - $keepout}]
 set keepout_bottom [expr {$die_height - $keepout}]
-create_blockage -region [list $keepout_left $keepout_bottom $die_width $die_height]
+set open_left [expr {$keepout_left - $keepout_clearance}]
+set open_bottom [expr {$keepout_bottom - $keepout_clearance}]
+set open_area [list $open_left $open_bottom $die_width $die_height]
+create_blockage -region $open_area
+set tech [ord::get_db_tech]
+foreach layer_name {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7} {
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+        [ord::microns_to_dbu $open_left] [ord::microns_to_dbu $open_bottom] \
+        [ord::microns_to_dbu $die_width] [ord::microns_to_dbu $die_height]
+}
 foreach row [$block getRows] {
-    if {[ord::dbu_to_microns [[$row getBBox] yMax]] <= $keepout_bottom} continue
+    if {[ord::dbu_to_microns [[$row getBBox] yMax]] <= $open_bottom} continue
     set site [$row getSite]
     set spacing [$row getSpacing]
     lassign [$row getOrigin] x y
-    set sites [expr {([ord::microns_to_dbu $keepout_left] - $x) / $spacing}]
+    set sites [expr {([ord::microns_to_dbu $open_left] - $x) / $spacing}]
     set name [$row getName]
     set orient [$row getOrient]
     set direction [$row getDirection]

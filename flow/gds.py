@@ -18,6 +18,9 @@ options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.layer_map = db.LayerMap.from_string("\n".join(entry.strip("'") for entry in lefdef_map.split(";")))
 config.create_other_layers = False
+# routing obstructions and placement blockages are no shapes of the block
+config.produce_blockages = False
+config.produce_placement_blockages = False
 config.read_lef_with_def = False
 config.paths_relative_to_cwd = True
 config.lef_files = [os.path.join(platform, "lef", name + ".lef") for name in lef_names]

@@ -38,3 +38,31 @@ foreach {cells m5_straps m7_straps} {{fakeregfile_64x64 fakeram7_256x32} 3 1 fak
 }
 
 pdngen
+
+# The grid keeps no M1 to M7 shape in the monitor's corner: pdngen cuts the rails and straps back at
+# the routing obstructions. It then trims each M8 strap to its last via, and with no M7 left in the
+# corner the VDD straps there would end short. Each M8 strap is drawn again to its net's easternmost
+# M7 or M9 strap, as without the cut, so that the M8 and M9 mesh over the corner stays as it was.
+foreach net_name {VDD VSS} {
+    set east 0
+    set straps {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} continue
+            set layer_name [[$box getTechLayer] getName]
+            if {$layer_name in {M7 M9}} {
+                set east [expr {max($east, [$box xMax])}]
+            } elseif {$layer_name eq "M8"} {
+                lappend straps [list $swire $box]
+            }
+        }
+    }
+    foreach strap $straps {
+        lassign $strap swire box
+        if {[$box xMax] >= $east} continue
+        set layer [$box getTechLayer]
+        set area [list [$box xMin] [$box yMin] $east [$box yMax]]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $layer {*}$area STRIPE
+    }
+}

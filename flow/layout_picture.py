@@ -1,4 +1,8 @@
-"""Draws the routed layout from the final GDS: signal routing on M2 to M7 over the macros."""
+"""Draws the routed layout from the final GDS: signal routing on M2 to M7 over the macros.
+
+With view=corner, draws a close-up of the monitor's corner instead: cells, M1 to M7 routing and
+supply, the M8 and M9 mesh, the corner and the edge of its clearance.
+"""
 import os
 import re
 import sys
@@ -9,12 +13,15 @@ import klayout.db as db
 here = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(here, "..", "checks"))
 sys.path.insert(0, here)
-from drawing import HOLLOW, SOLID, Drawing, keepout_area, run  # noqa: E402
+from drawing import HATCHED, HOLLOW, SOLID, Drawing, keepout_area, run  # noqa: E402
+from keepout import open_area  # noqa: E402
 from layout_read import read_def, read_lef  # noqa: E402
 
+CORNER_SPAN = 40.0
+MESH = [("M8", 0x8c564b), ("M9", 0xe377c2)]
 ROUTING = [("M2", 0x17becf), ("M3", 0x1f77b4), ("M4", 0x2ca02c),
            ("M5", 0xff7f0e), ("M6", 0x9467bd), ("M7", 0xd62728)]
-METALS = ["M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+METALS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
 def layer_numbers():
@@ -33,6 +40,7 @@ def layer_numbers():
 def main():
     started = time.time()
     numbers = layer_numbers()
+    corner = globals().get("view", "die") == "corner"
 
     if not os.path.exists(gds_path):
         raise SystemExit(f"FAIL: {gds_path} is missing")
@@ -54,10 +62,18 @@ def main():
     keepout = drawing.layer(0xffffff, 0x000000, HOLLOW, 2)
     labels = drawing.layer(0x000000, 0x000000)
 
+    cells = drawing.layer(0xdfe6f0, 0xb9c6da, SOLID, 1)
+    mesh = {name: drawing.layer(colour, colour, HATCHED, 1) for name, colour in MESH}
+    clearance = drawing.layer(0xffffff, 0xd62728, HOLLOW, 1)
+
     drawing.box(die, layout.die)
     for component in layout.components.values():
-        if component.x is not None and masters[component.master].block:
+        if component.x is None:
+            continue
+        if masters[component.master].block:
             drawing.box(macros, layout.box(component, masters))
+        elif corner:
+            drawing.box(cells, layout.box(component, masters))
 
     # Wires and supply straps share a layer in the GDS, so a top-level shape that lies inside a special
     # wire of the DEF is taken as supply. The M2 rails would otherwise cover the rows completely.
@@ -71,6 +87,10 @@ def main():
                 straps.insert(area.to_itype(gds.dbu))
         metal = db.Region(gds_top.shapes(gds.layer(*numbers[name])))
         metal.merged_semantics = False
+        if name in mesh:
+            if corner:
+                drawing.top.shapes(mesh[name]).insert(metal.inside(straps))
+            continue
         drawing.top.shapes(supply).insert(metal.inside(straps))
         if name in signal:
             routes = metal.not_inside(straps)
@@ -80,16 +100,28 @@ def main():
         raise SystemExit(f"FAIL: {gds_path} has no signal routing on M2 to M7")
 
     drawing.box(keepout, keepout_area(layout.die))
+    drawing.box(clearance, open_area(layout.die[2], layout.die[3]))
 
-    # legend below the die
-    entries = [(signal[name], name, 16.0) for name, colour in ROUTING]
-    entries += [(supply, "supply", 24.0), (macros, "macro", 22.0), (keepout, "keep-out", 0.0)]
-    drawing.legend(entries, layout.die[0] + 2.0, layout.die[1] - 11.0, 3.0, labels)
+    if corner:
+        # the last 40 um of the die to the northeast, with the legend below it
+        left, bottom = layout.die[2] - CORNER_SPAN, layout.die[3] - CORNER_SPAN
+        entries = [(signal[name], name, 5.0) for name, colour in ROUTING]
+        entries += [(mesh[name], name, 5.0) for name, colour in MESH]
+        entries += [(supply, "M1-M7 supply", 9.0), (cells, "cell", 4.0), (macros, "macro", 5.0),
+                    (keepout, "corner", 5.0), (clearance, "clearance", 0.0)]
+        drawing.legend(entries, left + 0.5, bottom - 3.2, 0.8, labels)
+        area = (left - 0.5, bottom - 3.8, layout.die[2] + 0.5, layout.die[3] + 0.5)
+        drawing.save(png_path, area, width=720, height=760, oversampling=3)
+    else:
+        # legend below the die
+        entries = [(signal[name], name, 16.0) for name, colour in ROUTING]
+        entries += [(supply, "supply", 24.0), (macros, "macro", 22.0), (keepout, "keep-out", 0.0)]
+        drawing.legend(entries, layout.die[0] + 2.0, layout.die[1] - 11.0, 3.0, labels)
 
-    # Thin wires would fill whole pixels and hide the layers below, so the picture is drawn at three
-    # times the size and scaled down.
-    area = (layout.die[0] - 3.0, layout.die[1] - 14.0, layout.die[2] + 3.0, layout.die[3] + 3.0)
-    drawing.save(png_path, area, oversampling=3)
+        # Thin wires would fill whole pixels and hide the layers below, so the picture is drawn at three
+        # times the size and scaled down.
+        area = (layout.die[0] - 3.0, layout.die[1] - 14.0, layout.die[2] + 3.0, layout.die[3] + 3.0)
+        drawing.save(png_path, area, oversampling=3)
     print(f"layout_picture: {png_path}, {wires} wires, {time.time() - started:.0f} s")
 
 

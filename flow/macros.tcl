@@ -55,8 +55,9 @@ set stream_channels [place_pairs $stream_banks $core_left $core_bottom $wide_wid
 set stream_top [expr {$core_bottom + $wide_height}]
 set stream_right [expr {$core_left + $row_length}]
 
-# tracker along the north edge, ending at the keep-out
-set tracker_right [expr {$die_width - $keepout}]
+# tracker along the north edge, ending on an M5 track a corridor's width west of the monitor's corner
+# and its clearance
+set tracker_right [expr {0.048 * floor(($die_width - $keepout - $keepout_clearance - $tracker_corridor) / 0.048 + 1e-6)}]
 set tracker_left [expr {$tracker_right - $row_length}]
 set tracker_bottom [on_track [expr {$core_top - $wide_height}]]
 if {$tracker_left < $core_left} {
@@ -78,11 +79,14 @@ if {$columns_bottom - $stream_top < 10.0} {
     error "macros: the descriptor band between the columns and the stream table is [format %.1f [expr {$columns_bottom - $stream_top}]] um"
 }
 
-# hard blockages over the channels too narrow for tapped rows
+# Hard blockages over the channels too narrow for tapped rows. The column channels' blockages end at
+# the filter banks' top, because the rows in the gap above the last channel run on east under the
+# corridor beside the tracker row.
+set filter_top [expr {$filter_bottom + $filter_height}]
 set channel_sets [list \
     $stream_channels $core_bottom $stream_top \
     $tracker_channels $tracker_bottom $core_top \
-    $filter_channels $columns_bottom $tracker_bottom]
+    $filter_channels $columns_bottom $filter_top]
 foreach {channels bottom top} $channel_sets {
     foreach channel $channels {
         lassign $channel left right

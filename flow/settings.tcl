@@ -2,10 +2,18 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
 
 # floorplan
-set utilization [expr {[info exists ::env(UTILIZATION)] ? $::env(UTILIZATION) : 0.63}]
-set aspect 1.3
+# The outline is frozen: the die measured from the synthesized area at 63% utilization and an aspect
+# of 1.3, at the RTL freeze. The floorplan check holds the starting utilization near 63%.
+set die_width 236.736
+set die_height 183.6
 set core_margin 2.16
+# The monitor's corner, and the clearance that every block shape on M1 to M7 keeps from it: the widest
+# spacing of the kit's rules on M1 to M7 and V1 to V7, between wide M4 to M7 shapes (72 nm).
 set keepout 30.0
+set keepout_clearance 0.072
+# Between the tracker row and the corner a corridor without rows lets the nets between the east band
+# and the tracker banks turn north and run west over the banks on M6, as they did through the corner.
+set tracker_corridor 10.8
 set pair_channel 10.0
 set column_channel 12.0
 set column_gap 1.5

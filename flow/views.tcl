@@ -24,16 +24,36 @@ foreach net_name {VDD VSS} {
 # abstract
 write_abstract_lef -bloat_occupied_layers $out/$design.lef
 
-# The M8 and M9 obstructions are taken out again, because those layers hold only the supply straps,
-# which are pins now. The top level may route over the block on them.
+# The obstructions are written again. M8 and M9 hold only the supply straps, which are pins, so the
+# top level may route over the block on them. Every other layer that the abstract obstructs is
+# obstructed over the block but the monitor's corner and its clearance, as two rectangles.
 set lef_file [open $out/$design.lef]
 set abstract [read $lef_file]
 close $lef_file
 set obstruction_start [string first "\n  OBS\n" $abstract]
-set obstruction [string range $abstract $obstruction_start end]
-regsub -all {\n    LAYER M[89] ;(\n +RECT [^\n]*;)+} $obstruction {} obstruction
+set obstruction_end [string first "\n  END\nEND $design" $abstract]
+if {$obstruction_start < 0 || $obstruction_end < $obstruction_start} {
+    error "views: no obstruction section in $out/$design.lef"
+}
+set obstructed {}
+foreach {- layer} [regexp -all -inline -line {^    LAYER (\S+) ;$} [string range $abstract $obstruction_start $obstruction_end]] {
+    if {$layer ni {M8 M9}} {
+        lappend obstructed $layer
+    }
+}
+set die [$block getDieArea]
+set width [ord::dbu_to_microns [$die xMax]]
+set height [ord::dbu_to_microns [$die yMax]]
+set open_left [expr {$width - $keepout - $keepout_clearance}]
+set open_bottom [expr {$height - $keepout - $keepout_clearance}]
+set obstruction "\n  OBS"
+foreach layer $obstructed {
+    append obstruction "\n    LAYER $layer ;"
+    append obstruction [format "\n     RECT  0 0 %.3f %.3f ;" $width $open_bottom]
+    append obstruction [format "\n     RECT  0 %.3f %.3f %.3f ;" $open_bottom $open_left $height]
+}
 set lef_file [open $out/$design.lef w]
-puts -nonewline $lef_file [string range $abstract 0 $obstruction_start-1]$obstruction
+puts -nonewline $lef_file [string range $abstract 0 $obstruction_start-1]$obstruction[string range $abstract $obstruction_end end]
 close $lef_file
 
 # netlist
