@@ -95,6 +95,28 @@ set_input_delay {*}$mgmt -min 0 -add_delay [get_ports {scan_in[15]}]
 set_output_delay {*}$mgmt -max [expr {0.50 * $mgmt_period}] -add_delay [get_ports {scan_out[15]}]
 set_output_delay {*}$mgmt -min 0 -add_delay [get_ports {scan_out[15]}]
 
+# In shift mode every data port is timed on the scan clock, whose mean arrival at the registers lies
+# later than the core clock's by the clock mux and the scan clock's own buffers. The functional ports
+# carry that relation as well, so that hold repair sees their shift-mode hold too.
+set shift_free {core_clk mgmt_clk scan_clk test_mode scan_en core_rst_n mgmt_rst_n}
+set shift_in {}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni $shift_free && ![string match {scan_in*} $name]} {
+        lappend shift_in $port
+    }
+}
+set shift_out {}
+foreach port [all_outputs] {
+    if {![string match {scan_out*} [get_full_name $port]]} {
+        lappend shift_out $port
+    }
+}
+set_input_delay {*}$scan -max [expr {0.40 * $scan_period}] -add_delay $shift_in
+set_input_delay {*}$scan -min 0 -add_delay $shift_in
+set_output_delay {*}$scan -max [expr {0.50 * $scan_period}] -add_delay $shift_out
+set_output_delay {*}$scan -min 0 -add_delay $shift_out
+
 # resets
 # each raw reset enters its own synchronizer, so only the way to the first stage is bounded
 set_max_delay 900 -ignore_clock_latency -from [get_ports {core_rst_n mgmt_rst_n}]

@@ -103,15 +103,9 @@ def main():
     drawing.box(clearance, open_area(layout.die[2], layout.die[3]))
 
     if corner:
-        # the last 40 um of the die to the northeast, with the legend below it
-        left, bottom = layout.die[2] - CORNER_SPAN, layout.die[3] - CORNER_SPAN
-        entries = [(signal[name], name, 5.0) for name, colour in ROUTING]
-        entries += [(mesh[name], name, 5.0) for name, colour in MESH]
-        entries += [(supply, "M1-M7 supply", 9.0), (cells, "cell", 4.0), (macros, "macro", 5.0),
-                    (keepout, "corner", 5.0), (clearance, "clearance", 0.0)]
-        drawing.legend(entries, left + 0.5, bottom - 3.2, 0.8, labels)
-        area = (left - 0.5, bottom - 3.8, layout.die[2] + 0.5, layout.die[3] + 0.5)
-        drawing.save(png_path, area, width=720, height=760, oversampling=3)
+        # the last 40 um of the die to the northeast; the documents that show it give the colours
+        area = (layout.die[2] - CORNER_SPAN, layout.die[3] - CORNER_SPAN, layout.die[2] + 0.5, layout.die[3] + 0.5)
+        drawing.save(png_path, area, width=720, height=720, oversampling=3)
     else:
         # legend below the die
         entries = [(signal[name], name, 16.0) for name, colour in ROUTING]

@@ -59,4 +59,6 @@ set memory_branch_delay {130.0 95.0}
 set memory_clock_buffer BUFx12_ASAP7_75t_L
 set memory_tap_buffer BUFx4_ASAP7_75t_L
 set hold_margin 10.0
-set routed_hold_margin 5.0
+# Sign-off reads hold on the routed layout 1 to 4 ps lower than the router's repair does (run 08), so
+# the repair after routing keeps 8 ps.
+set routed_hold_margin 8.0
