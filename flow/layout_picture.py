@@ -100,7 +100,8 @@ def main():
         raise SystemExit(f"FAIL: {gds_path} has no signal routing on M2 to M7")
 
     drawing.box(keepout, keepout_area(layout.die))
-    drawing.box(clearance, open_area(layout.die[2], layout.die[3]))
+    if corner:
+        drawing.box(clearance, open_area(layout.die[2], layout.die[3]))
 
     if corner:
         # the last 40 um of the die to the northeast; the documents that show it give the colours

@@ -81,13 +81,17 @@ VIEW_STAGE_HASHES_$(1) := $(addprefix $(1)/,gds.hash views.hash $(foreach corner
 
 $(1)/check.hash: $(1)/$(DESIGN).gds $(addprefix $(1)/$(DESIGN),$(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
 		$(foreach mode,$(VIEW_MODES),_$(mode).sdc)) $(foreach mode,$(VIEW_MODES),$(1)/readback_$(mode).log) FORCE
-	$$(call update_hash,$$(VIEW_STAGE_HASHES_$(1)) $(foreach mode,$(VIEW_MODES),$(1)/readback_$(mode).log) flow/check_views.py)
+	$$(call update_hash,$$(VIEW_STAGE_HASHES_$(1)) $(foreach mode,$(VIEW_MODES),$(1)/readback_$(mode).log) flow/check_views.py \
+		checks/keepout.py)
 
 # The views must carry the core period of the revision's own functional constraints.
 $(1)/check.txt: $(1)/check.hash
 	period=$$$$(sed -n 's/^set core_period //p' $(3)); test -n "$$$$period" || { echo "no core period in $(3)"; false; }; \
 	python3 flow/check_views.py --views $(1) --design $(DESIGN) --no-arcs $(VIEWS_NO_ARCS) --period core_clk=$$$$period \
 		> $$@.new 2>&1; status=$$$$?; cat $$@.new; test $$$$status -eq 0
+	python3 checks/keepout.py --def $(2)/$(DESIGN).def --gds $(1)/$(DESIGN).gds --lef $(1)/$(DESIGN).lef \
+		> $(1)/keepout.txt 2>&1; status=$$$$?; grep -v '^Warning' $(1)/keepout.txt; test $$$$status -eq 0
+	grep '^PASS' $(1)/keepout.txt >> $$@.new
 	mv $$@.new $$@
 endef
 $(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_rules,$(VIEWS_DIR_$(revision)),$(FINAL_DIR_$(revision)),$(VIEWS_FUNC_SDC_$(revision)))))
