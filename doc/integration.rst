@@ -108,22 +108,64 @@ Power
 ``VDD`` and ``VSS`` are the M8 and M9 straps of the block's mesh, 1.6 um wide
 at a pitch of 10.8 um, and the top level connects to them on either layer.
 The static drop limit of 3% of the supply is the block's own share, from its
-M9 pins to its cells. The 1.07 GHz revision uses 1.86% on ``VDD`` and 1.43% on
-``VSS`` at its workload power of 197.0 mW (run 06), and the 1.11 GHz revision
-1.92% and 1.48% at 202.7 mW (run 07). The NIC's top level carries its own
+M9 pins to its cells. The 1.07 GHz revision uses 2.30% on ``VDD`` and 1.54% on
+``VSS`` at its workload power of 198.4 mW (run 08), and the 1.11 GHz revision
+2.38% and 1.59% at 204.2 mW (run 08). Beside the monitor corner, where the M5 to M7 straps stop, the
+worst cells of the 1.07 GHz revision drop 1.87% and 1.54% (at the east edge
+just south of the corner) and 1.23% and 1.12% at the tracker row's east end. The NIC's top level carries its own
 drop from its bumps to the block's pins on top of it, so the top's budget
 must leave this share to the block.
 
-Keep-out
---------
+Monitor corner
+--------------
 
-The northeast corner, 30 x 30 um, holds no cells, macros or pins of the block
-and is left for the NIC's process and thermal monitor. Wires may cross it: the
-block's supply mesh on M8 and M9 and some of its M2 to M7 routing do, and the
-abstract obstructs the corner on M1 to M7 as it does the rest of the block. A
-monitor drawn into the corner at the top level therefore needs the corner
-cleared of the block's wires and obstructions first, which neither revision
-does.
+The northeast corner of the block, 30 x 30 um from x = 206.736 um and
+y = 153.6 um to the die's edges, is left open for the NIC's process and
+thermal monitor. In both revisions it holds no shape of the block on M1 to M7
+or on the vias V1 to V7: no cells, taps, macros, pins, signal wires, rails or
+straps. A clearance of 72 nm around it to the west and south is kept empty as
+well, so the monitor's own shapes may reach the corner's edge on every layer.
+The clearance is the widest spacing of the kit's rules on M1 to M7 and V1 to
+V7, between wide M4 to M7 shapes; the specification's floorplan section
+gives the derivation. The project's keep-out check reads the routed DEF, the
+GDS (every layer from M1 to M7 and V1 to V7) and the abstract of each
+revision and fails on any shape in the corner or its clearance.
+
+The abstract obstructs M1 to M7 (and the threshold implant layers) over the
+whole block except the corner and its clearance, as two rectangles: from
+(0, 0) to (236.736, 153.528) and from (0, 153.528) to (206.664, 183.6). The
+monitor's cells and wires on M1 to M7 go inside the open area.
+
+The block's M8 and M9 mesh runs on over the corner, and the monitor takes its
+supply from it through V7 vias of its own, from its M7 up to the block's M8
+straps (V7 cuts keep 45 nm from each other, and the block draws no V7 in the
+corner). Over the corner lie these straps, each 1.6 um wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - VDD
+     - VSS
+   * - M8, along x, from the west up to x = 234.232 um (VDD) and 231.76 um
+       (VSS)
+     - centred at y = 160.76 and 171.56 um
+     - centred at y = 155.36, 166.16 and 176.96 um
+   * - M9, along y, up to y = 181.449 um
+     - centred at x = 214.76 and 225.56 um
+     - centred at x = 209.36, 220.16 and 230.96 um
+
+The M9 straps are the block's supply pins, so the top level reaches them as
+everywhere else. The monitor's own draw adds to the block's drop on the M8
+and M9 straps it uses; the block's drop figures below leave it out.
+
+The monitor's signals reach it past the block's north edge (x from 206.736 um
+to 236.736 um) and east edge (y from 153.6 um to 183.6 um). Neither stretch
+holds a pin of the block: the block has no pins on its north edge, and its
+east pins end at y = 151.6 um. The top level routes to the monitor on M1 to
+M7 from outside the block across those two edges, since the abstract obstructs
+those layers everywhere else, or over the block on M8 and M9 between the
+supply straps.
 
 Hand-off views
 --------------
@@ -182,9 +224,10 @@ M4 to M7 at the edges.
 The north edge has no pins. ``VDD`` and ``VSS`` are the block's M8 and M9
 mesh, one port each, and the top level can connect to either layer. The straps
 are 1.6 um wide, horizontal on M8 and vertical on M9. The straps of each net
-are 10.8 um apart, and the two nets alternate. Obstructions cover the whole
-block on M1 to M7 and on the threshold-voltage layers, so the top level routes
-nothing across the block below M8. M8 and M9 have no obstruction, because the
+are 10.8 um apart, and the two nets alternate. Obstructions cover the block
+on M1 to M7 and on the threshold-voltage layers except the monitor corner and
+its clearance (see Monitor corner), so the top level routes nothing across
+the rest of the block below M8. M8 and M9 have no obstruction, because the
 block's signal routing ends on M7 and those layers hold only the supply pins.
 A top-level wire across the block on M8 or M9 must keep its spacing to them.
 
@@ -220,7 +263,7 @@ the memories' larger derate does not reach the delays. The header comment of
 each Liberty file states the same.
 
 The clock-to-output delay of ``pf_valid`` in the views of the 1.07 GHz
-revision (layout of run 06), at a clock slew of 0 ps and a load of 5 fF:
+revision (layout of run 08), at a clock slew of 0 ps and a load of 5 fF:
 
 .. list-table::
    :header-rows: 1
@@ -229,14 +272,14 @@ revision (layout of run 06), at a clock slew of 0 ps and a load of 5 fF:
      - late (ps)
      - early (ps)
    * - slow
-     - 617.6
-     - 595.0
+     - 622.6
+     - 596.1
    * - typical
-     - 453.7
-     - 438.1
+     - 459.0
+     - 440.1
    * - fast
-     - 359.9
-     - 347.7
+     - 366.6
+     - 352.0
 
 The bounds of the register port crossings lie inside the block and are not
 part of the views. A path through a port with little margin at the top level
@@ -265,8 +308,10 @@ Checks
      - checked
    * - abstract
      - every signal pin on the edge of its group, ``VDD`` and ``VSS`` with
-       pins on M8 and M9, no obstruction on M8 or M9, and an obstruction over
-       the whole block on each of M1 to M7
+       pins on M8 and M9, no obstruction on M8 or M9, each of M1 to M7
+       obstructed over the whole block but the monitor corner and its
+       clearance, and no obstruction on any layer nor pin on M1 to M7 inside
+       them (the keep-out check)
    * - netlist
      - the ports and their directions as in the abstract
    * - timing views
@@ -278,7 +323,9 @@ Checks
    * - parasitics
      - each file names the design and ends after its last net
    * - layout
-     - the GDS holds the cell ``opuwo_pfe``
+     - the GDS holds the cell ``opuwo_pfe``, and no shape on M1 to M7 or V1
+       to V7 in the monitor corner and its clearance (the keep-out check,
+       which reads the final DEF, the GDS and the abstract)
    * - constraints
      - the functional file gives ``core_clk`` the revision's period, both files
        refer their budgets to the tree, and both read back without a warning

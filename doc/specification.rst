@@ -223,9 +223,10 @@ Clocks, modes and resets
      - both domains through the clock muxes
      - shift
 
-Setup uncertainty is 3% of each period. It stays at 28 ps in the 1.11 GHz
-revision (900.9 ps), 3.1% of that period, since the 1.07 GHz bar is the
-locked one. In mode ``func`` ``test_mode`` and ``scan_en`` are 0, and in mode
+Setup uncertainty is 3% of each period, and the constraints derive it from
+the period: 28.04 ps on the core clock at 934.6 ps. It never falls under the
+specification's floor of 28 ps, which binds in the 1.11 GHz revision: 3% of
+900.9 ps is 27.03 ps, so its constraints keep 28 ps, 3.1% of that period. In mode ``func`` ``test_mode`` and ``scan_en`` are 0, and in mode
 ``shift`` both are 1. A clock mux behind a wrapper at the root of each domain
 selects ``scan_clk`` when ``test_mode`` is 1. Every clock gate is an ICG cell
 behind a wrapper with its test enable on ``scan_en``.
@@ -248,9 +249,10 @@ Floorplan
 Data flows from west to east. Lines and descriptors enter on the west edge,
 prefetches leave and demand hits enter on the east edge, and the register
 port, clocks, resets and test pins are on the south edge, east of the stream
-table. The outline is a rectangle 1.3 times as wide as it is high. A
-30 x 30 um keep-out at the northeast corner, for the NIC's process and thermal
-monitor, takes no cells, macros or pins.
+table. The outline is a rectangle 1.3 times as wide as it is high, frozen at
+236.736 x 183.6 um (see Outline). The 30 x 30 um corner at the northeast, for
+the NIC's process and thermal monitor, holds no shape of the block on M1 to
+M7 (see Monitor corner).
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +263,7 @@ monitor, takes no cells, macros or pins.
    * - south edge, from the west corner
      - stream table, 8 banks in one row of 4 mirrored pairs, each pair's
        pins facing a shared channel
-   * - north edge, ending at the keep-out
+   * - north edge, ending 10.8 um west of the monitor corner's clearance
      - tracker, 8 banks in one row of 4 mirrored pairs
    * - west, between the rows, and the northwest corner
      - fill input registers and the 8 scanner lanes, about 90 um wide, with
@@ -282,6 +284,41 @@ its rows would get no taps. Each channel's width is checked against the
 channel-density bound of "Channel Routing" (J. Cong, section on the channel
 routing problem): a channel needs as many tracks as nets cross its busiest
 column, on the layers that run along it.
+
+Monitor corner
+~~~~~~~~~~~~~~
+
+The monitor is drawn into the corner at the NIC's top level, and its own
+shapes reach the corner's edge on every layer up to M7. The block therefore
+keeps every shape on M1 to M7 and on the vias V1 to V7 out of the corner and
+a clearance around it. The clearance is the widest spacing that the kit's
+rules ask between two shapes on those layers: 72 nm between wide shapes on M4
+to M7 (the technology LEF's spacing tables, for a width over 24 nm on M4 and
+M5 and over 32 nm on M6 and M7). The other rules are narrower: 40 nm tip to
+tip on M4 to M7, 45 nm between V6 or V7 cuts, 31 nm on M1 to M3 and 30 nm
+between V1 to V3 cuts in the design rule deck. The open area is thus the
+corner grown by 72 nm to the west and south, from x = 206.664 um and
+y = 153.528 um to the die's edges.
+
+The floorplan builds no rows in the open area, puts a hard placement blockage
+over it, and sets routing obstructions on M1 to M7 and V1 to V6 over it, which
+global and detailed routing, every repair, the hold fix and the ECO rounds
+keep out of. The grid generator cuts the rails and the M5, M6 and M7 straps
+back at the obstructions, so no V7 lands in the corner. The M8 and M9 mesh
+runs on over the corner as before, each M8 strap drawn to its net's
+easternmost M7 or M9 strap as if the corner were not cut, and the monitor
+takes its supply from it through vias of its own.
+
+In release 1.0, 180 nets had wires in the corner, 125 of them the tracker's,
+mostly on M5 and M6. The placer puts most of the tracker's logic in the east
+band, and 421 nets join a tracker bank to a cell east of the row. With the
+corner closed and the row ending beside it, they could turn north only in the
+gcell column at the row's east end, and global routing failed (run 08). The
+tracker row now ends 10.8 um further west, leaving a corridor without rows
+beside the corner, up which those nets turn north and then run west over the
+banks on M6. The
+column channels' placement blockages now end at the filter banks' top, since
+the rows in the gap above the last channel run on east under that corridor.
 
 Signals use M1 to M7, and M8 and M9 carry power. The grid has rails on M1
 and M2, vertical M5 straps that also pick up the macros' M4 supply pins, and
@@ -334,10 +371,14 @@ Outline
    * - core at 63% utilization
      - 42,730, about 236 x 181 um
 
-The outline freezes once the first synthesis gives the cell area. The
-stream table row is 8 x 16.72 = 134 um of macros and the tracker row the
-same, so each leaves about 100 um of the core's width for channels and, in
-the north, the 30 um keep-out.
+The outline froze at the first synthesis (run 01): its cells and macros over
+63% utilization and an aspect of 1.3 gave a core of 232.416 x 179.28 um inside
+a 2.16 um margin, a die of 236.736 x 183.6 um. The flow's settings give that
+die as fixed figures, so that a change in synthesis cannot move it, and the
+floorplan check holds the measured starting utilization between 62% and 64%
+(62.8% in run 08). The stream table row is 8 x 16.72 = 134 um of macros and
+the tracker row the same, so each leaves about 100 um of the core's width for
+channels and, in the north, the 30 um corner and the tracker's corridor.
 
 Timing
 ~~~~~~
@@ -405,7 +446,7 @@ round starts. Round 1 uses sizes and threshold swaps, and round 2 adds buffers
 and clones. Both add hold cells only where an endpoint misses hold.
 
 An instance is a component of the frozen routed database other than a fill or
-tap cell, so the 32 macros count (90,270 in run 06). An instance is touched
+tap cell, so the 32 macros count (91,897 in run 08, 90,270 in release 1.0). An instance is touched
 when a round adds it, removes it or gives it another cell (another size or
 threshold voltage). A cell that only moves is held to the 5 um bound.
 
@@ -420,7 +461,9 @@ threshold voltage). A cell that only moves is held to the 5 um bound.
        and power grid unchanged
      - ``[frozen]`` in sign-off, ``checks/eco_disturbance.py``
    * - instances touched over all rounds
-     - at most 4% of the frozen instances (3,610)
+     - at most 4% of the frozen instances: 3,675 of run 08's database in
+       ``checks/eco_disturbance.py``; the sign-off goal keeps 3,610, 4% of
+       release 1.0's, which is the stricter
      - ``checks/eco_disturbance.py``, a sign-off goal
    * - distance of a moved cell from its frozen place
      - under 5 um

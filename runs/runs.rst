@@ -119,3 +119,39 @@ estimate.
      - as run 07
      - 0 router, 0 deck
      - as run 07
+   * - 08a
+     - monitor corner (routing obstructions)
+     - global route: failed, overflow at the tracker row's east end
+     -
+     -
+     -
+     - 2,576 in the update after repair, 18 at its end
+     -
+     -
+   * - 08c
+     - monitor corner, tracker corridor
+     - routed
+     - +11.9 (flow)
+     - 0
+     - -4.2 before repair (flow)
+     - 201 in the update after repair, 0 at its end
+     - 0 router
+     -
+   * - 08e
+     - monitor corner, shift-mode port budgets, 8 ps routed hold
+     - routed, GDS, sign-off of slack and electrical
+     - +26.0
+     - 0
+     - +6.2
+     - 207 in the update after repair, 0 at its end
+     - 0 router
+     - 13,154 (91,865 cells)
+   * - 08
+     - monitor corner, clean sign-off
+     - clean checkout, both revisions, whole sign-off of each: PASS
+     - +26.0; +4.4 at 900.9 ps
+     - 0
+     - +6.2
+     - as run 08e
+     - 0 router, 0 deck
+     - 13,154 (91,865 cells)
