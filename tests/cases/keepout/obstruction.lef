@@ -1,5 +1,4 @@
 # keep-out case: every layer obstructed over the whole block, the corner too
-# generated-by: laypnr 0.25.0 source=a6fef608b6be
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

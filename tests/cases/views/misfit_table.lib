@@ -7,7 +7,6 @@
   (clock to output and the clock tree paths) include none. The top level derates them with
   its own cell delay derates, and applies no check derate to this cell.
 */
-/* generated-by: laypnr 0.25.0 source=a6fef608b6be */
 library (opuwo_pfe_fast) {
   comment : "";
   /* Early times stand in the groups with an sdf_cond. */

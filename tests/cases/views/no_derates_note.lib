@@ -3,7 +3,6 @@
   Written from the routed block and its extracted parasitics, with the functional constraints
   less their driving cell, so every arc starts at an ideal edge on the block's pin.
 */
-/* generated-by: laypnr 0.25.0 source=a6fef608b6be */
 library (opuwo_pfe_slow) {
   comment : "";
   /* Early times stand in the groups with an sdf_cond. */
