@@ -330,4 +330,11 @@ each layer. The clock-to-output delay of ``pf_valid`` is 622.6 / 459.0 /
 Release runs
 ------------
 
-The release bars had not been run on this build when this record was written.
+``signoff run signoff/opuwo_pfe.toml --release`` was started on the 1.07 GHz
+layout of this build in the clean clone. Every check it had finished passed
+(lock, placement, size, structure, grid, design, coverage, crossings,
+equiv, bench, rtl, lvs, parasitics, electrical, slack, corners, macros,
+power, routing, gatesim, ir, drc, mutants), but it was stopped before its timing-constraint
+checks, its goals and its record check ended, so it gave no verdict. The
+release bars of the 1.11 GHz configuration were not run. Release 1.1 is
+therefore not declared.
