@@ -87,7 +87,8 @@
       "+test=reset_mgmt",
       "+test=region_update",
       "+test=credits",
-      "+test=long_stream"
+      "+test=long_stream",
+      "+test=test_clock"
     ]
   },
   "spec": "doc/interface.rst",

@@ -138,7 +138,8 @@ as its last line only when no check has failed. Every failed check prints
 the core cycle and the expected and seen values. A watchdog ends a run that
 stops making progress. The core clock takes its period from ``+period_ns``,
 and the register clock runs at 4 ns with a phase that drifts through the
-core period. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+core period. ``scan_en`` and ``scan_in`` are held at 0, and so is
+``test_mode`` except in the run ``test_clock``.
 
 Inputs are driven and outputs are sampled at the falling edge of their
 clock, so the value sampled in cycle *n* is the one that the block takes or
@@ -279,6 +280,16 @@ the sum of ``FILTER_DUPLICATE``, ``FILTER_CONFLICT_DROP``,
        ``STRIDE_PROPOSED`` and ``PF_ISSUED`` must both be 39,998. The
        transfer counters pass through bit 15.
      -
+   * - ``test_clock``
+     - Both resets are asserted, ``scan_clk`` is stopped low and
+       ``test_mode`` is raised while every clock is low. The resets are
+       released and the core clock runs for 400 cycles, during which the
+       readies, ``pf_valid`` and ``cfg_ack`` must not change. Once
+       ``scan_clk`` starts, the readies must rise within 256 to 262 of its
+       cycles. With ``mgmt_clk`` held high, a write and read-back of
+       ``FILTER_WINDOW`` is then timed by ``scan_clk``. Both resets are
+       asserted again, ``test_mode`` returns to 0, and ``short`` is played.
+     -
 
 Gate-level runs
 ---------------
@@ -341,11 +352,18 @@ Mutants
 -------
 
 The sign-off command draws mutants of the RTL and runs every testbench run
-on each. In the last run (``signoff run --only lock,design,bench,coverage,mutants``
-on the commit that added ``long_stream``) the runs caught 29 of 30 mutants
-over all modules and 20 of 20 in control logic. The one survivor holds the
-read enable of a lane queue at 1, so the register file is read in every
-cycle. No port can see it: the queue's read data reaches ``pf_data`` only
+on each. In the sign-off of release 1.1 (runs 08 and 08r) the runs caught 28 of the
+31 mutants drawn over all modules, and 20 of 20 in control logic. One of the
+31 was proved equivalent, and two survived. The second survivor holds the
+input of the core clock mux's select inverter at 0, so that in test mode
+the core domain is clocked by ``core_clk`` and ``scan_clk`` together. No
+run then raised ``test_mode``. The run ``test_clock`` was added for it, and
+with it the same draw (``signoff run --only lock,design,bench,coverage,mutants``
+on the commit that added the run) caught 29 of 31, ``test_clock`` catching
+that mutant, with the same 20 of 20 in control logic.
+
+The survivor that remains holds the read enable of a lane queue at 1, so
+the register file is read in every cycle. No port can see it: the queue's read data reaches ``pf_data`` only
 in the cycle after a grant, the granted queue is read in that cycle in both
 designs, from the same read pointer and the same contents, and a grant and
 a write never meet on one address. The extra reads change only the power.

@@ -127,17 +127,21 @@ module pfe_tb;
     end
   end
 
+  // a held register clock stays high, a stopped scan clock low, both keep their edge grid
+  bit mgmt_clock_hold = 1'b0;
+  bit scan_clock_enable = 1'b1;
+
   // the register clock starts 1.37 ns late, so its edges drift through every core phase
   initial begin
     #1.37;
     forever begin
-      #2.0 mgmt_clk = ~mgmt_clk;
+      #2.0 mgmt_clk = ~mgmt_clk | mgmt_clock_hold;
     end
   end
 
   initial begin
     forever begin
-      #5.0 scan_clk = ~scan_clk;
+      #5.0 scan_clk = ~scan_clk & scan_clock_enable;
     end
   end
 
@@ -740,7 +744,17 @@ module pfe_tb;
     mgmt_ack_before = (cfg_ack === 1'b1);
   end
 
-  // register master
+  // register master, on the scan clock while mgmt_clk is held in test mode
+  bit cfg_on_scan_clock = 1'b0;
+
+  task automatic cfg_edge();
+    if (cfg_on_scan_clock) begin
+      @(negedge scan_clk);
+    end else begin
+      @(negedge mgmt_clk);
+    end
+  endtask
+
   task automatic cfg_access(input logic write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit done);
     int waited;
@@ -748,7 +762,7 @@ module pfe_tb;
     done = 1'b0;
     read_data = '0;
     waited = 0;
-    @(negedge mgmt_clk);
+    cfg_edge();
     while (cfg_ack !== 1'b0) begin
       if (!mgmt_rst_n) begin
         return;
@@ -758,7 +772,7 @@ module pfe_tb;
         fail($sformatf("cfg_ack stays high before an access to %h", address));
         return;
       end
-      @(negedge mgmt_clk);
+      cfg_edge();
     end
     if (!mgmt_rst_n) begin
       return;
@@ -771,7 +785,7 @@ module pfe_tb;
     started = 0;
     waited = 0;
     forever begin
-      @(negedge mgmt_clk);
+      cfg_edge();
       started = started + 1;
       if (!mgmt_rst_n) begin
         cfg_req = 1'b0;
@@ -796,7 +810,7 @@ module pfe_tb;
     cfg_req = 1'b0;
     waited = 0;
     forever begin
-      @(negedge mgmt_clk);
+      cfg_edge();
       started = started + 1;
       if (!mgmt_rst_n) begin
         return;
@@ -972,13 +986,7 @@ module pfe_tb;
     end
   endtask
 
-  task automatic reset_both();
-    int rise_edge;
-    mode = MODE_IDLE;
-    expect_ready_high = 1'b0;
-    predict_stride = 1'b0;
-    stop_traffic();
-    engine_mode = ENGINE_OFF;
+  task automatic assert_resets();
     @(negedge mgmt_clk);
     #0.5;
     cfg_req = 1'b0;
@@ -986,6 +994,16 @@ module pfe_tb;
     @(posedge core_clk);
     #0.2;
     core_rst_n = 1'b0;
+  endtask
+
+  task automatic reset_both();
+    int rise_edge;
+    mode = MODE_IDLE;
+    expect_ready_high = 1'b0;
+    predict_stride = 1'b0;
+    stop_traffic();
+    engine_mode = ENGINE_OFF;
+    assert_resets();
     repeat (4) @(posedge core_clk);
     core_known = 1'b1;
     repeat (4) @(negedge mgmt_clk);
@@ -2000,6 +2018,100 @@ module pfe_tb;
     check_conservation(counters, "after the long stream");
   endtask
 
+  // outputs of the stopped domains
+  bit clocks_stopped = 1'b0;
+
+  always @(desc_ready, fill_tready, hit_ready, pf_credit_ready, pf_valid, cfg_ack) begin
+    if (clocks_stopped) begin
+      fail($sformatf("output changed with both domain clocks stopped: readies %b %b %b %b, pf_valid %b, cfg_ack %b",
+                     desc_ready, fill_tready, hit_ready, pf_credit_ready, pf_valid, cfg_ack));
+    end
+  end
+
+  task automatic expect_outputs_low(input string what);
+    if ({desc_ready, fill_tready, hit_ready, pf_credit_ready, pf_valid, cfg_ack} !== 6'b0) begin
+      fail($sformatf("%s: readies %b %b %b %b, pf_valid %b, cfg_ack %b, expected all low", what,
+                     desc_ready, fill_tready, hit_ready, pf_credit_ready, pf_valid, cfg_ack));
+    end
+  endtask
+
+  // the clock muxes switch while every clock is low, so that they pass no edge
+  task automatic set_test_mode(input logic value);
+    do begin
+      @(negedge core_clk);
+      #0.1;
+    end while (mgmt_clk || scan_clk);
+    test_mode = value;
+  endtask
+
+  // both domains on scan_clk in test mode
+  task automatic run_test_clock();
+    localparam int STOPPED_CYCLES = 400;
+    localparam logic [31:0] WINDOW = 32'h0012_3456;
+    int scan_edges;
+
+    arm_watchdog(20000);
+
+    // both resets on the functional clocks
+    assert_resets();
+    repeat (4) @(posedge core_clk);
+    core_known = 1'b1;
+    repeat (4) @(negedge mgmt_clk);
+
+    // test mode with the scan clock stopped
+    scan_clock_enable = 1'b0;
+    wait (scan_clk === 1'b0);
+    set_test_mode(1'b1);
+    expect_outputs_low("both resets asserted");
+    clocks_stopped = 1'b1;
+    wait_core(4);
+
+    // released resets reach no register while the scan clock is stopped
+    #0.2;
+    mgmt_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    wait_core(STOPPED_CYCLES);
+    clocks_stopped = 1'b0;
+    expect_outputs_low($sformatf("%0d core cycles after the release with the scan clock stopped", STOPPED_CYCLES));
+
+    // readies on the scan clock alone, within the reset bound
+    scan_clock_enable = 1'b1;
+    scan_edges = 0;
+    do begin
+      @(posedge scan_clk);
+      scan_edges = scan_edges + 1;
+      @(negedge scan_clk);
+    end while (desc_ready !== 1'b1 && scan_edges < 400);
+    if (desc_ready !== 1'b1) begin
+      abort_bench("readies did not rise on the scan clock");
+    end
+    $display("readies rose %0d scan_clk cycles after the scan clock started", scan_edges);
+    if (scan_edges > 262 || scan_edges < 256) begin
+      fail($sformatf("readies rose %0d scan_clk cycles after the scan clock started, expected 256 to 262", scan_edges));
+    end
+    expect_ready_high = 1'b1;
+
+    // register port with mgmt_clk held high
+    mgmt_clock_hold = 1'b1;
+    wait (mgmt_clk === 1'b1);
+    cfg_on_scan_clock = 1'b1;
+    cfg_write(ADDR_FILTER_WINDOW, WINDOW);
+    expect_register(ADDR_FILTER_WINDOW, WINDOW, "FILTER_WINDOW in test mode");
+    cfg_on_scan_clock = 1'b0;
+    mgmt_clock_hold = 1'b0;
+
+    // both resets on the scan clock, then back to the functional clocks
+    expect_ready_high = 1'b0;
+    assert_resets();
+    repeat (4) @(posedge scan_clk);
+    @(negedge scan_clk);
+    if (desc_ready !== 1'b0) begin
+      fail("readies still high 4 scan_clk cycles after core_rst_n");
+    end
+    set_test_mode(1'b0);
+    play_case("short");
+  endtask
+
   // run selection
   initial begin
     string test;
@@ -2029,6 +2141,7 @@ module pfe_tb;
       "reset_mgmt": run_reset_mgmt();
       "region_update": run_region_update();
       "credits": run_credits();
+      "test_clock": run_test_clock();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (errors == 0) begin
