@@ -330,11 +330,41 @@ each layer. The clock-to-output delay of ``pf_valid`` is 622.6 / 459.0 /
 Release runs
 ------------
 
-``signoff run signoff/opuwo_pfe.toml --release`` was started on the 1.07 GHz
-layout of this build in the clean clone. Every check it had finished passed
-(lock, placement, size, structure, grid, design, coverage, crossings,
-equiv, bench, rtl, lvs, parasitics, electrical, slack, corners, macros,
-power, routing, gatesim, ir, drc, mutants), but it was stopped before its timing-constraint
-checks, its goals and its record check ended, so it gave no verdict. The
-release bars of the 1.11 GHz configuration were not run. Release 1.1 is
-therefore not declared.
+In run 08 the release bars were started on this build but stopped before
+the 1.07 GHz run's timing-constraint checks, goals and record check, and the
+1.11 GHz run was not started.
+
+Run 08r repeated the whole sequence at the release commit (the last records
+commit above, whose flow and sign-off configuration are those of run 08).
+``make signoff`` in a clean clone with an empty build folder and an empty
+HOME took 3 h 5 min on 8 threads, partly sharing the machine with function
+and gate-level sign-off runs of 4 threads or fewer. Its synthesized netlist
+and both revisions' final DEF are byte for byte those of run 08, its sign-off
+output differs only in the order of the checks and in time stamps, and it
+left ``runs/signoff.csv`` unchanged. Both whole sign-offs ended as in run 08:
+
+.. code-block:: text
+
+   SIGNOFF PASS opuwo_pfe: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+   SIGNOFF PASS opuwo_pfe_1g11: 29 passed; not applicable: antenna, rebuilt,
+   levels, faults, record
+
+``make views`` (3 min) wrote and checked both revisions' views, with the
+keep-out check passing on each revision's DEF, GDS and LEF. ``make release``
+then ran ``signoff run --release`` on each configuration (2 h 8 min for
+both, alone on the machine), and both passed, the record check included:
+
+.. code-block:: text
+
+   SIGNOFF PASS opuwo_pfe: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+   SIGNOFF PASS opuwo_pfe_1g11: 30 passed; not applicable: antenna, rebuilt,
+   levels, faults
+
+Both runs drew the same mutants as the whole sign-offs, with the same two
+survivors. One holds a lane queue's read enable at 1 and no port can see it.
+The other holds the core clock mux's select inverter input at 0, so test
+mode clocks the core on both clocks. No run raised ``test_mode``. The
+testbench run ``test_clock``, added after the release commit, catches it
+(Opuwo-PFE verification, Mutants).

@@ -155,3 +155,12 @@ estimate.
      - as run 08e
      - 0 router, 0 deck
      - 13,154 (91,865 cells)
+   * - 08r
+     - release 1.1: clean sign-off, views and release bars
+     - clean checkout of the release commit, both revisions, whole sign-off of each and --release of each: PASS
+     - +26.0; +4.4 at 900.9 ps
+     - 0
+     - +6.2
+     - as run 08e
+     - 0 router, 0 deck
+     - 13,154 (91,865 cells)
