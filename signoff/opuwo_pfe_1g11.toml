@@ -121,13 +121,19 @@ workload = "test=workload +period_ns=0.9009"
 figure = "period_ns"
 max = 0.9009
 
-# no instance of the frozen database is removed, and at most 4% of its 90,270 instances (fill and
-# tap cells aside) are added or given another cell
+# no instance of the frozen database is removed
 [[goal]]
 figure = "cells_removed"
 max = 0
 
+# At most 4% of the frozen instances are touched, counting every component but fill and tap cells.
+# placed_cells of the judged layout leaves out the 32 macros and includes the ECO's own changes, so
+# the frozen count is rebuilt from it by adding the macros and undoing the added and removed cells.
 [[goal]]
 figure = "eco_cells_touched"
 value = "cells_added + cells_removed + cells_resized"
-max = 3610
+
+[[goal]]
+figure = "eco_touched_fraction"
+value = "eco_cells_touched / (placed_cells + 32 - cells_added + cells_removed)"
+max = 0.04
