@@ -8,16 +8,14 @@ also show the M8 and M9 supply mesh over the corner, from which the monitor take
 """
 import argparse
 import os
-import re
 import sys
 
 import klayout.db as db
 
+from layout_read import LEF_FILES, PLATFORM_DIR, read_abstract
+
 KEEPOUT = 30.0
 CLEARANCE = 0.072
-PLATFORM_DIR = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
-KIT_LEFS = ["asap7_tech_1x_201209", "asap7sc7p5t_28_L_1x_220121a", "asap7sc7p5t_28_SL_1x_220121a",
-            "asap7sc7p5t_28_R_1x_220121a", "fakeram_256x64", "fakeram7_256x32", "fakeregfile_64x64"]
 # stream numbers of the kit's layers, as its layer map gives them
 LAYERS = {"M1": 19, "V1": 21, "M2": 20, "V2": 25, "M3": 30, "V3": 35, "M4": 40, "V4": 45, "M5": 50,
           "V5": 55, "M6": 60, "V6": 65, "M7": 70, "V7": 75, "M8": 80, "V8": 85, "M9": 90}
@@ -93,7 +91,7 @@ def def_layout(path):
     config.create_other_layers = False
     config.read_lef_with_def = False
     config.paths_relative_to_cwd = True
-    config.lef_files = [os.path.join(PLATFORM_DIR, "lef", name + ".lef") for name in KIT_LEFS]
+    config.lef_files = [os.path.join(PLATFORM_DIR, "lef", name) for name in LEF_FILES]
     config.produce_blockages = False
     config.produce_placement_blockages = False
     config.produce_regions = False
@@ -135,42 +133,17 @@ def check_gds(path, faults, die_size=None):
     layout_faults(layout, "GDS", faults, die_size)
 
 
-def read_abstract(path):
-    """The block's size, its pins' shapes by layer and its obstructions by layer, from an abstract LEF."""
-    size = None
-    pins = {}
-    obstructions = {}
-    section = None
-    layer = None
-    for line in open(path):
-        words = line.replace(";", " ; ").split()
-        if not words:
-            continue
-        if words[0] == "SIZE":
-            size = (float(words[1]), float(words[3]))
-        elif words[0] == "PIN":
-            section = "pin"
-        elif words[0] == "OBS":
-            section = "obs"
-        elif words[0] == "END" and len(words) == 1:
-            section = None
-        elif words[0] == "LAYER" and section:
-            layer = words[1]
-        elif words[0] == "RECT" and section:
-            values = [float(word) for word in words[1:] if re.fullmatch(r"-?[\d.]+", word)]
-            if len(values) != 4:
-                raise SystemExit(f"FAIL: LEF: unread rectangle: {line.strip()}")
-            (pins if section == "pin" else obstructions).setdefault(layer, []).append(values)
-    return size, pins, obstructions
-
-
 def check_lef(path, faults):
     """M1 to M7 obstructed over the whole block but the open area, which holds no obstruction on any
     layer and no pin shape on M1 to M7 or V1 to V7."""
-    size, pins, obstructions = read_abstract(path)
+    size, named_pins, obstructions = read_abstract(path)
     if size is None:
         faults.append("LEF: no SIZE")
         return
+    pins = {}
+    for pin in named_pins.values():
+        for layer, rect in pin["shapes"]:
+            pins.setdefault(layer, []).append(rect)
     scale = 1000
     area = db.Region(db.Box(*(round(value * scale) for value in open_area(*size))))
     block = db.Region(db.Box(0, 0, round(size[0] * scale), round(size[1] * scale)))

@@ -1,4 +1,4 @@
-"""Reads the parts of a DEF and of the kit's LEF that the checks need."""
+"""Reads the parts of a DEF, of the kit's LEF and of the block's abstract LEF that the checks need."""
 import os
 import re
 
@@ -179,3 +179,43 @@ def read_def(path, masters):
 
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def read_abstract(path):
+    """The block's size, its pins with their direction, use and shapes, and its obstructions by layer."""
+    size = None
+    pins = {}
+    obstructions = {}
+    pin = None
+    layer = None
+    in_obstruction = False
+    for line in open(path):
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "SIZE":
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            pin = pins.setdefault(words[1], {"direction": None, "use": None, "shapes": []})
+        elif words[0] == "OBS":
+            in_obstruction = True
+        elif words[0] == "END" and len(words) == 1:
+            in_obstruction = False
+            layer = None
+        elif words[0] == "END" and pin is not None and words[1] in pins:
+            pin = None
+        elif words[0] == "DIRECTION" and pin is not None:
+            pin["direction"] = words[1].lower()
+        elif words[0] == "USE" and pin is not None:
+            pin["use"] = words[1]
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT" and (in_obstruction or pin is not None):
+            values = [float(word) for word in words[1:] if re.fullmatch(r"-?[\d.]+", word)]
+            if len(values) != 4:
+                raise SystemExit(f"FAIL: LEF: unread rectangle: {line.strip()}")
+            if in_obstruction:
+                obstructions.setdefault(layer, []).append(tuple(values))
+            else:
+                pin["shapes"].append((layer, tuple(values)))
+    return size, pins, obstructions

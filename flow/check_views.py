@@ -9,11 +9,11 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks"))
 import keepout  # noqa: E402
+from layout_read import read_abstract  # noqa: E402
 
 CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift")
 SUPPLIES = ("VDD", "VSS")
-SUPPLY_LAYERS = ("M8", "M9")
 EDGE_PREFIXES = {"west": ("desc_", "fill_"), "east": ("pf_", "hit_")}
 EDGE_TOLERANCE = 0.001
 FIGURE_PORT = "pf_valid"
@@ -29,45 +29,6 @@ def expected_edge(port):
 
 
 # LEF
-
-def read_lef(path):
-    pins = {}
-    obstructions = {}
-    size = None
-    pin = None
-    layer = None
-    in_obstruction = False
-    with open(path) as lef:
-        for line in lef:
-            words = line.replace(";", " ").split()
-            if not words:
-                continue
-            if words[0] == "SIZE":
-                size = (float(words[1]), float(words[3]))
-            elif words[0] == "PIN":
-                pin = pins.setdefault(words[1], {"direction": None, "use": None, "shapes": []})
-            elif words[0] == "END" and pin is not None and len(words) > 1 and words[1] in pins:
-                pin = None
-            elif words[0] == "OBS":
-                in_obstruction = True
-            elif words[0] == "END" and in_obstruction and len(words) == 1:
-                in_obstruction = False
-            elif words[0] == "DIRECTION" and pin is not None:
-                pin["direction"] = words[1].lower()
-            elif words[0] == "USE" and pin is not None:
-                pin["use"] = words[1]
-            elif words[0] == "LAYER":
-                layer = words[1]
-            elif words[0] == "RECT":
-                rect = tuple(float(value) for value in words[1:5])
-                if in_obstruction:
-                    obstructions.setdefault(layer, []).append(rect)
-                elif pin is not None:
-                    pin["shapes"].append((layer, rect))
-            if words[0] == "END" and len(words) == 1:
-                layer = None
-    return size, pins, obstructions
-
 
 def pin_edge(shapes, size):
     width, height = size
@@ -88,7 +49,7 @@ def pin_edge(shapes, size):
 
 
 def check_lef(path, faults):
-    size, pins, obstructions = read_lef(path)
+    size, pins, obstructions = read_abstract(path)
     if size is None:
         faults.append(f"{path} has no SIZE")
         return {}
@@ -97,10 +58,10 @@ def check_lef(path, faults):
     for supply in SUPPLIES:
         layers = {layer for layer, _ in pins.get(supply, {"shapes": []})["shapes"]}
         supply_layers |= layers
-        for layer in SUPPLY_LAYERS:
+        for layer in keepout.MESH:
             if layer not in layers:
                 faults.append(f"{supply} has no pin on {layer}")
-    for layer in SUPPLY_LAYERS:
+    for layer in keepout.MESH:
         if layer in obstructions:
             faults.append(f"obstruction on {layer}, which holds only the supply pins")
     keepout.check_lef(path, faults)

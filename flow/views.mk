@@ -82,7 +82,7 @@ VIEW_STAGE_HASHES_$(1) := $(addprefix $(1)/,gds.hash views.hash $(foreach corner
 $(1)/check.hash: $(1)/$(DESIGN).gds $(addprefix $(1)/$(DESIGN),$(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
 		$(foreach mode,$(VIEW_MODES),_$(mode).sdc)) $(foreach mode,$(VIEW_MODES),$(1)/readback_$(mode).log) FORCE
 	$$(call update_hash,$$(VIEW_STAGE_HASHES_$(1)) $(foreach mode,$(VIEW_MODES),$(1)/readback_$(mode).log) flow/check_views.py \
-		checks/keepout.py)
+		checks/keepout.py checks/layout_read.py)
 
 # The views must carry the core period of the revision's own functional constraints.
 $(1)/check.txt: $(1)/check.hash
