@@ -167,3 +167,109 @@ of the testbench or a layout run that covers it.
        A control write enables the region only when all four are set, and
        the refusal is readable.
      - run ``reset_mgmt`` and case ``pointer``
+
+Clock gating
+------------
+
+The clock gating of the memories and of the write buffers (Opuwo-PFE
+specification, Clock gating) was reviewed as a plan by a reader who had no
+part in it and read only the interface specification and the plan. The plan
+was corrected where the table says so before the RTL changed. Items whose
+cover is a layout run are open until that run has been made and read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - finding
+     - severity
+     - answer
+     - covered by
+   * - G1
+     - Gates that stay closed during a core reset keep old values in the
+       registers behind them.
+     - high
+     - The region table's gates open while the reset is asserted, as
+       before. The write-buffer slots hold no state that the reset must
+       clear, because their valid bits are ungated and cleared.
+     - runs ``reset_core`` and ``reset_mgmt``; the four-state netlist
+       simulation after reset (``make sim-xcheck``)
+   * - G2
+     - The macro enables come from the stream and line hashes, not from
+       registered selects alone, and must reach the gate ahead of the
+       memory branch's early clock.
+     - high
+     - The enables' paths are timed at the slow corner with the setup
+       uncertainty in the flow and at sign-off, as every clock gate's.
+     - the sign-off timing check of both revisions (open)
+   * - G3
+     - The ECO rounds may not touch cells on clock nets, so an enable's
+       slack can only be mended in its logic.
+     - medium
+     - The 1.07 GHz flow closes the gates' enables with the 34 ps margin
+       of the faster revision, as every other path.
+     - the ECO rounds' disturbance check and the 1.11 GHz sign-off (open)
+   * - G4
+     - A gate in the memory branch changes its delay differently at each
+       corner and may lose the lead over the registers.
+     - medium
+     - The gate takes the tap buffer's place, and the flow picks each
+       branch's tap from the measured delays at both corners.
+     - the flow's report of the lead at both corners, the hold cells at the
+       macro inputs (open)
+   * - G5
+     - In capture the gates follow their enables, and capture is not a
+       sign-off mode.
+     - medium
+     - The plan says so. Capture is timed as function is, since both run
+       the same paths with ``scan_en`` at 0.
+     - the mode ``func`` of sign-off; no capture run is made
+   * - G6
+     - The claim that a macro does nothing without an enable rests on the
+       project's models, and one gate serves both ports of a lane queue.
+     - medium
+     - The models follow the views' function. The lane queue's gate opens
+       on either enable.
+     - the testbench runs with the memory models, the equivalence check of
+       the netlist with the RTL
+   * - G7
+     - 1.35 pJ an edge gives 1.44 mW a pin, not 2.88, unless both edges
+       count.
+     - low
+     - The view charges 1.35 pJ on each edge; the plan now says so.
+     - the power breakdown of run 09
+   * - G8
+     - Under some traffic a macro is enabled in every cycle, and the
+       workload is not named.
+     - medium
+     - The plan names the testbench's workload and the traffic that enables
+       a bank in every cycle.
+     - the power check's workload run
+   * - G9
+     - The rule of 8 registers does not follow from the gate's cost, and
+       the groups left ungated are not named.
+     - low
+     - The plan gives the break-even and the margin, and names the groups
+       left ungated.
+     - a count of gates and gated registers in the run record
+   * - G10
+     - Gated branches add skew at the fast corner where neighbouring
+       registers already need hold cells.
+     - medium
+     - Hold cells are counted after the tree and after routing, by endpoint.
+     - the run record's hold-cell count (open)
+   * - G11
+     - The plan does not say how the three clocks are related or how the
+       test enables are constrained.
+     - low
+     - The clocks are exclusive at the muxes, and sign-off's modes hold
+       ``scan_en`` and ``test_mode`` by case analysis.
+     - the sign-off checks ``clocks`` and ``constrained``
+   * - G12
+     - Integration is not told that ``scan_en`` must be 0 for the gated
+       registers to hold, that memories are undefined after scan, or that
+       the supply current now follows the traffic.
+     - low
+     - Not yet in the integration rules.
+     - open

@@ -243,6 +243,79 @@ ahead of the register leaves at the slow corner. That gives the read paths
 50 ps and eases the macros' 50 ps hold. At the fast corner the lead shrinks
 to about 27 ps, so the macro inputs need hold cells (see Budgets).
 
+Clock gating
+~~~~~~~~~~~~
+
+At the testbench's workload the block draws 198.4 mW at 1.07 GHz, and most
+of it is clock (run 09). Each macro's view charges its clock pin 1.35 pJ on
+each edge, with or without an access, which is 2.88 mW a pin at 1.07 GHz and
+115 mW for the 40 pins. The registers' clock pins and the tree draw another
+20 mW. The clock is therefore gated wherever a group of registers or a macro
+is idle most cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 30 28
+
+   * - group
+     - gates
+     - enable
+     - registers or pins
+   * - each macro's clock, in its wrapper
+     - 32
+     - the bank's chip enable; a lane queue's read or write enable
+     - 40 clock pins
+   * - each stream table write-buffer slot
+     - 32
+     - a drain of the bank's buffer, or a write-back landing in the slot
+     - 72 each (row and entry)
+   * - each tracker write-buffer slot
+     - 16
+     - a drain, or a record landing in the slot
+     - the slot's row and entry
+   * - region table words and active sets (unchanged)
+     - 120
+     - a register write to the word, a region's activation
+     - 32 or 50 each
+
+Every gate is the project's clock-gate wrapper around an ICG cell, with its
+test enable on ``scan_en``, so that shift clocks every register and macro. In
+capture the gates follow their enables, as in function. A gated register loads
+its next value without a hold path, so the load multiplexer that held it goes.
+The valid bits of the buffers stay ungated, since their reset must act in any
+cycle, and the region table's gates open while the core reset is asserted, so
+that its synchronous clear reaches them. A lane queue has one gate for both
+ports, opened by either enable.
+
+A gate costs about the area of one scan register and, while its clock runs,
+the clock-pin power of one register, and half of that while it is closed, so
+it breaks even at about two registers that load in half the cycles. Its
+enable logic and the tree below it cost more, so the smallest group given a
+gate is 8 registers that load in at most half the cycles. The registers of
+the register port and the counters are left ungated in this revision, since
+they draw under 1 mW (run 09), as are the pipeline registers, which load in
+most cycles at the workload, and the filter's write buffers.
+
+A macro's gate takes the place of the tap buffer of its memory clock branch,
+so the branch is still two cells from a tree net to the pins: the gate beside
+the tap and the buffer at the channel's mouth. The macro's enable must now
+reach the gate before the gate's clock edge, which comes the mouth buffer's
+and the wire's delay ahead of the pins, instead of 50 ps of setup before the
+pins. The enables come from registered selects through a few gates, so that
+this early setup holds at the slow corner with the setup uncertainty. A macro does nothing on a clock edge without an enable, and its
+read port holds, so the gate does not change the function.
+
+A register gate is placed by the flow at the centroid of the registers it
+drives, and the tree builder balances the gated branches with the free ones.
+Every gate's enable path is timed at the slow corner with the setup
+uncertainty, in the flow and at sign-off. The enables of the macros' reads
+follow the pipeline: each descriptor reads one stream table bank in cycle 1,
+each line reads the filter banks that its candidates hash to, the tracker
+reads a bank for a lookup or a record, and a lane queue reads only when its
+lane wins the arbiter. No macro is enabled in a cycle whose traffic does not
+need it, but one hot stream reads its stream table bank in every cycle, and a
+line full of pointers reads every filter bank.
+
 Floorplan
 ---------
 
@@ -461,9 +534,9 @@ threshold voltage). A cell that only moves is held to the 5 um bound.
        and power grid unchanged
      - ``[frozen]`` in sign-off, ``checks/eco_disturbance.py``
    * - instances touched over all rounds
-     - at most 4% of the frozen instances: 3,675 of run 08's database in
-       ``checks/eco_disturbance.py``; the sign-off goal keeps 3,610, 4% of
-       release 1.0's, which is the stricter
+     - at most 4% of the frozen instances, fill and tap cells aside (3,675
+       of run 08's 91,897), as a share of the frozen database's own count in
+       both checks
      - ``checks/eco_disturbance.py``, a sign-off goal
    * - distance of a moved cell from its frozen place
      - under 5 um
