@@ -129,9 +129,27 @@ module pfe_region_table
     end
   end
 
-  // a region can only be active with every staged word written
-  for (genvar r = 0; r < NUM_REGIONS; r++) begin : gen_check
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) active[r] |-> &written[r]);
+`ifndef SYNTHESIS
+  // A random start state need not keep this rule, so it is checked only once a reset has been seen.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
   end
+
+  // A region can only be active with every staged word written. The check is procedural, since
+  // the random-start simulation fails the concurrent form at the first edge despite its disable.
+  for (genvar r = 0; r < NUM_REGIONS; r++) begin : gen_check
+    always @(posedge clk) begin
+      if (reset === 1'b0 && reset_seen) begin
+        assert (!active[r] || &written[r]);
+      end
+    end
+  end
+`endif
 
 endmodule
