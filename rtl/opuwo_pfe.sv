@@ -190,6 +190,7 @@ module opuwo_pfe
   pfe_stride u_stride (
     .clk                (core_clock),
     .reset              (core_reset),
+    .scan_en            (scan_en),
     .init_active        (init_active),
     .init_row           (init_row),
     .stride_en          (stride_en),
@@ -247,6 +248,7 @@ module opuwo_pfe
   pfe_filter u_filter (
     .clk                 (core_clock),
     .reset               (core_reset),
+    .scan_en             (scan_en),
     .init_active         (init_active),
     .init_row            (init_row),
     .filter_window       (filter_window),
@@ -278,6 +280,7 @@ module opuwo_pfe
   pfe_issue u_issue (
     .clk           (core_clock),
     .reset         (core_reset),
+    .scan_en       (scan_en),
     .ready         (core_ready),
     .issue_en      (issue_en),
     .credit_limit  (credit_limit),
@@ -299,6 +302,7 @@ module opuwo_pfe
   pfe_track u_track (
     .clk                (core_clock),
     .reset              (core_reset),
+    .scan_en            (scan_en),
     .init_active        (init_active),
     .init_row           (init_row),
     .ready              (core_ready),

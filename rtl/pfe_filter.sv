@@ -3,6 +3,7 @@ module pfe_filter
 (
   input  logic                                    clk,
   input  logic                                    reset,
+  input  logic                                    scan_en,
   input  logic                                    init_active,
   input  logic [ROW_W-1:0]                        init_row,
   input  logic [23:0]                             filter_window,
@@ -156,6 +157,7 @@ module pfe_filter
 
     pfe_sram_256x32 u_bank (
       .clk  (clk),
+      .scan_en (scan_en),
       .ce   (sram_ce),
       .we   (sram_we),
       .addr (sram_addr),

@@ -3,6 +3,7 @@ module pfe_issue
 (
   input  logic                                    clk,
   input  logic                                    reset,
+  input  logic                                    scan_en,
   input  logic                                    ready,
   input  logic                                    issue_en,
   input  logic [7:0]                              credit_limit,
@@ -42,6 +43,7 @@ module pfe_issue
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : gen_lane
     pfe_regfile_64x64 u_queue (
       .clk         (clk),
+      .scan_en     (scan_en),
       .write_enable(enqueue_valid[lane]),
       .write_addr  (write_pointer[lane]),
       .write_data  ({3'b000, enqueue_entry[lane]}),

@@ -3,6 +3,7 @@ module pfe_stride
 (
   input  logic                               clk,
   input  logic                               reset,
+  input  logic                               scan_en,
   input  logic                               init_active,
   input  logic [ROW_W-1:0]                   init_row,
   input  logic                               stride_en,
@@ -96,6 +97,7 @@ module pfe_stride
 
     pfe_sram_256x64 u_bank (
       .clk   (clk),
+      .scan_en (scan_en),
       .ce    (bank_enable),
       .we    (bank_write),
       .addr  (bank_address),
@@ -106,6 +108,7 @@ module pfe_stride
     pfe_stride_buffer u_buffer (
       .clk          (clk),
       .reset        (reset),
+      .scan_en      (scan_en),
       .read         (bank_read[bank]),
       .lookup_row   (d1_stream[STREAM_W-1:BANK_W]),
       .lookup_hit   (buffer_hit[bank]),

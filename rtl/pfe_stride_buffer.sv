@@ -3,6 +3,7 @@ module pfe_stride_buffer
 (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
   input  logic             read,
   input  logic [ROW_W-1:0] lookup_row,
   output logic             lookup_hit,
@@ -26,8 +27,6 @@ module pfe_stride_buffer
   logic [DEPTH-1:0][63:0]      entry;
 
   logic [DEPTH-1:0]            next_used;
-  logic [DEPTH-1:0][ROW_W-1:0] next_row;
-  logic [DEPTH-1:0][63:0]      next_entry;
 
   logic                        drain;
   logic [DEPTH-1:0]            lookup_match;
@@ -61,8 +60,7 @@ module pfe_stride_buffer
   logic [DEPTH-1:0]                       kept_match [2];
   logic [DEPTH-1:0]                       kept_free [2];
   logic [DEPTH-1:0]                       merged_used [2];
-  logic [DEPTH-1:0][ROW_W-1:0]            merged_row [2];
-  logic [DEPTH-1:0][63:0]                 merged_entry [2];
+  logic [DEPTH-1:0]                       merged_load [2];
   logic [1:0]                             merged_drop;
 
   always_comb begin
@@ -88,24 +86,14 @@ module pfe_stride_buffer
       end
 
       merged_used[option] = kept_used[option];
-      merged_row[option] = kept_row[option];
-      merged_entry[option] = kept_entry[option];
+      merged_load[option] = '0;
       merged_drop[option] = 1'b0;
       if (write_valid) begin
         if (|kept_match[option]) begin
-          for (int slot = 0; slot < DEPTH; slot++) begin
-            if (kept_match[option][slot]) begin
-              merged_entry[option][slot] = write_entry;
-            end
-          end
+          merged_load[option] = kept_match[option];
         end else if (|kept_free[option]) begin
-          for (int slot = 0; slot < DEPTH; slot++) begin
-            if (kept_free[option][slot]) begin
-              merged_used[option][slot] = 1'b1;
-              merged_row[option][slot] = write_row;
-              merged_entry[option][slot] = write_entry;
-            end
-          end
+          merged_used[option] = kept_used[option] | kept_free[option];
+          merged_load[option] = kept_free[option];
         end else begin
           merged_drop[option] = 1'b1;
         end
@@ -114,8 +102,6 @@ module pfe_stride_buffer
   end
 
   assign next_used = drain ? merged_used[1] : merged_used[0];
-  assign next_row = drain ? merged_row[1] : merged_row[0];
-  assign next_entry = drain ? merged_entry[1] : merged_entry[0];
   assign drop = drain ? merged_drop[1] : merged_drop[0];
 
   always_ff @(posedge clk) begin
@@ -126,9 +112,32 @@ module pfe_stride_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    row <= next_row;
-    entry <= next_entry;
+  // A slot is clocked only when a drain shifts the buffer or a write-back lands in it. It then
+  // takes the write-back or, in a drain, the slot behind it, and never its own value.
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : gen_slot
+    logic             load;
+    logic             shift;
+    logic             slot_clk;
+    logic [ROW_W-1:0] slot_row;
+    logic [63:0]      slot_entry;
+
+    assign load = drain | merged_load[0][slot];
+    assign shift = drain & ~merged_load[1][slot];
+
+    pfe_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (load),
+      .test_enable(scan_en),
+      .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_row <= shift ? kept_row[1][slot] : write_row;
+      slot_entry <= shift ? kept_entry[1][slot] : write_entry;
+    end
+
+    assign row[slot] = slot_row;
+    assign entry[slot] = slot_entry;
   end
 
   // used slots stay contiguous and hold distinct rows

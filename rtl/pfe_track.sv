@@ -3,6 +3,7 @@ module pfe_track
 (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_en,
   input  logic                init_active,
   input  logic [ROW_W-1:0]    init_row,
   input  logic                ready,
@@ -150,6 +151,7 @@ module pfe_track
 
     pfe_sram_256x64 u_bank (
       .clk  (clk),
+      .scan_en (scan_en),
       .ce   (ram_enable),
       .we   (ram_write),
       .addr (ram_address),
@@ -195,6 +197,7 @@ module pfe_track
     ) u_buffer (
       .clk         (clk),
       .reset       (reset),
+      .scan_en     (scan_en),
       .drain       (drain),
       .lookup_row  (decision_row),
       .lookup_hit  (buffer_hit),

@@ -5,6 +5,7 @@ module pfe_track_buffer
 ) (
   input  logic               clk,
   input  logic               reset,
+  input  logic               scan_en,
   input  logic               drain,
   input  logic [ROW_W-1:0]   lookup_row,
   output logic               lookup_hit,
@@ -42,17 +43,14 @@ module pfe_track_buffer
   // slots left after this cycle's drain
   logic [1:0]              kept_valid;
   logic [1:0][ROW_W-1:0]   kept_row;
-  logic [1:0][ENTRY_W-1:0] kept_entry;
 
   always_comb begin
     if (drain) begin
       kept_valid = {1'b0, slot_valid[1]};
       kept_row = {slot_row[1], slot_row[1]};
-      kept_entry = {slot_entry[1], slot_entry[1]};
     end else begin
       kept_valid = slot_valid;
       kept_row = slot_row;
-      kept_entry = slot_entry;
     end
   end
 
@@ -90,16 +88,30 @@ module pfe_track_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 2; slot++) begin
-      if (write_slot[slot]) begin
-        slot_row[slot] <= write_row;
-        slot_entry[slot] <= write_entry;
-      end else begin
-        slot_row[slot] <= kept_row[slot];
-        slot_entry[slot] <= kept_entry[slot];
-      end
+  // A slot is clocked only when a drain shifts it or a write lands in it, and then takes the write
+  // or the younger slot, never its own value.
+  for (genvar slot = 0; slot < 2; slot++) begin : gen_slot
+    logic               load;
+    logic               slot_clk;
+    logic [ROW_W-1:0]   row_q;
+    logic [ENTRY_W-1:0] entry_q;
+
+    assign load = drain | write_slot[slot];
+
+    pfe_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (load),
+      .test_enable(scan_en),
+      .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      row_q <= write_slot[slot] ? write_row : slot_row[1];
+      entry_q <= write_slot[slot] ? write_entry : slot_entry[1];
     end
+
+    assign slot_row[slot] = row_q;
+    assign slot_entry[slot] = entry_q;
   end
 
   assert property (@(posedge clk) disable iff (reset !== 1'b0) slot_valid[1] |-> slot_valid[0]);
