@@ -34,7 +34,7 @@ FLOORPLAN_INPUTS := $(BUILD)/synth/$(DESIGN).v $(FLOW_SDC) flow/settings.tcl flo
 PLACE_INPUTS := $(BUILD)/floorplan.odb $(FLOW_SDC) flow/settings.tcl flow/libraries.tcl flow/place.tcl \
 	flow/scan_stitch.tcl flow/report.tcl
 CTS_INPUTS := $(BUILD)/placed.odb $(FLOW_SDC) flow/settings.tcl flow/libraries.tcl flow/cts.tcl flow/memory_clock.tcl \
-	flow/clock_report.tcl
+	flow/scan_reorder.tcl flow/clock_report.tcl
 ROUTE_INPUTS := $(BUILD)/cts.odb $(FLOW_SDC) flow/settings.tcl flow/libraries.tcl flow/route.tcl $(ROUTE_HOOKS)
 SYNTH_SETTINGS := NUM_REGIONS=$(NUM_REGIONS)
 

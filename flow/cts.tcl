@@ -11,24 +11,33 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
-# The memory clock pins leave the net before the tree is built and return on an early branch
-# after it, because the tree builder would otherwise balance them with the registers.
+# Each memory's clock gate leaves the net before the tree is built and returns on an early branch
+# after it, because the tree builder would otherwise balance the memories with the registers.
 set memory_pins {}
+set memory_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-            set memory_root [$iterm getNet]
-            lappend memory_pins $iterm
-            $iterm disconnect
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        lappend memory_pins $iterm
+        set gate [[[$iterm getNet] getFirstOutput] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            error "the clock of [$inst getName] comes from [$gate getName], not from a clock gate"
         }
+        dict set memory_gates [$inst getName] $gate
     }
+}
+foreach gate [lsort -unique [dict values $memory_gates]] {
+    set clock_input [$gate findITerm CLK]
+    set memory_root [$clock_input getNet]
+    $clock_input disconnect
 }
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 report_cts -out_file $out/cts_report.txt
 estimate_parasitics -placement
 source $flow_dir/memory_clock.tcl
+source $flow_dir/scan_reorder.tcl
 
 # port budgets follow the built tree
 set ::clock_tree_built 1

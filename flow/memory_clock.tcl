@@ -82,8 +82,8 @@ proc lead_targets {} {
 }
 
 # The channels of the memories open to the rows at one end only, at the top on the south edge and
-# at the bottom elsewhere. Each memory gets its own branch: a buffer beside the tap keeps the
-# branch's wire off the tree net, and a second one at the channel's mouth drives the clock pins.
+# at the bottom elsewhere. Each memory gets its own branch: its clock gate beside the tap keeps the
+# branch's wire off the tree net, and a buffer at the channel's mouth drives the clock pins.
 set channels {}
 foreach iterm $memory_pins {
     set inst [$iterm getInst]
@@ -123,28 +123,26 @@ dict for {key memories} $channels {
             }
         }
         set tap [pick_tap $taps $targets $x $y $memory_branch_delay]
-        foreach iterm $pins {
-            $iterm connect [lindex $tap 0]
-        }
+        set gate [dict get $memory_gates $name]
+        [$gate findITerm CLK] connect [lindex $tap 0]
+        $gate setLocation [ord::microns_to_dbu [lindex $tap 3]] [ord::microns_to_dbu [lindex $tap 4]]
         set names [lmap iterm $pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
         set mouth [insert_buffer -buffer_cell $memory_clock_buffer -load_pins $names -location [list $x $y] \
             -buffer_name memory_clock -net_name memory_clock]
-        set tap_buffer [insert_buffer -buffer_cell $memory_tap_buffer -load_pins [list [get_full_name $mouth]/A] \
-            -location [lrange $tap 3 4] -buffer_name memory_tap -net_name memory_tap]
-        lappend branches [list [get_full_name $tap_buffer] [get_full_name $mouth] $names]
+        lappend branches [list [$gate getName] [get_full_name $mouth] $names]
     }
 }
 detailed_placement
 estimate_parasitics -placement
 
-# later picks take each branch's own delays from the pick before, and move its tap buffer along
+# later picks take each branch's own delays from the pick before, and move its gate along
 for {set round 0} {$round < 4} {incr round} {
     set targets [lead_targets]
     set taps [ungated_tree $memory_root]
     set moved 0
     foreach branch $branches {
-        lassign $branch tap_buffer mouth names
-        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $tap_buffer/A]] -filter "direction == output"]
+        lassign $branch gate mouth names
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $gate/CLK]] -filter "direction == output"]
         set arrivals {}
         set delays {}
         foreach corner {slow fast} {
@@ -153,11 +151,11 @@ for {set round 0} {$round < 4} {incr round} {
             lappend delays [expr {$arrival - [clock_latency $driver core_clk $corner]}]
         }
         if {abs([lindex $arrivals 0] - [lindex $targets 0]) < 3.0 && abs([lindex $arrivals 1] - [lindex $targets 1]) < 3.0} continue
-        set inst [$block findInst $tap_buffer]
+        set inst [$block findInst $gate]
         lassign [centre_of [$block findInst $mouth]] x y
         set tap [pick_tap $taps $targets $x $y $delays]
-        if {[lindex $tap 0] eq [[$inst findITerm A] getNet]} continue
-        set input [$inst findITerm A]
+        if {[lindex $tap 0] eq [[$inst findITerm CLK] getNet]} continue
+        set input [$inst findITerm CLK]
         $input disconnect
         $input connect [lindex $tap 0]
         $inst setLocation [ord::microns_to_dbu [lindex $tap 3]] [ord::microns_to_dbu [lindex $tap 4]]

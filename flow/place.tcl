@@ -13,6 +13,24 @@ global_placement -timing_driven -routability_driven -density $place_density
 source $flow_dir/scan_stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
+# every register clock gate at the centre of its registers, which the tree below it then reaches
+# with the least wire; the memories' gates move to their branches with the tree
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set sinks [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+    }]
+    if {[llength $sinks] == 0 || [lsearch -exact [lmap sink $sinks {[$sink getMaster] isBlock}] 1] >= 0} continue
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        lassign [$sink getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    $inst setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+}
+
 # a buffer at every port, then electrical repair and legal places
 buffer_ports
 
