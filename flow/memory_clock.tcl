@@ -124,6 +124,7 @@ dict for {key memories} $channels {
         }
         set tap [pick_tap $taps $targets $x $y $memory_branch_delay]
         set gate [dict get $memory_gates $name]
+        $gate swapMaster [[ord::get_db] findMaster $memory_gate_cell]
         [$gate findITerm CLK] connect [lindex $tap 0]
         $gate setLocation [ord::microns_to_dbu [lindex $tap 3]] [ord::microns_to_dbu [lindex $tap 4]]
         set names [lmap iterm $pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]

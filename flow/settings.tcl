@@ -57,6 +57,9 @@ set clock_max_skew 25.0
 set memory_clock_lead {50.0 27.0}
 set memory_branch_delay {130.0 95.0}
 set memory_clock_buffer BUFx12_ASAP7_75t_L
+# A memory's clock gate drives the wire from its tap to the channel's mouth. The smallest gate made
+# that delay slow and unlike at the two corners (run 09c).
+set memory_gate_cell ICGx4_ASAP7_75t_L
 set hold_margin 10.0
 # Sign-off reads hold on the routed layout 1 to 4 ps lower than the router's repair does (run 08), so
 # the repair after routing keeps 8 ps.
