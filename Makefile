@@ -100,12 +100,14 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/routed.odb flow/gds.py
 signoff: $(BUILD)/final/$(DESIGN).gds
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out build/signoff/full
 	python3 flow/path_excerpt.py build/signoff/full/timing | tee build/signoff/full_paths.txt
+	python3 flow/power_breakdown.py build/signoff/full --config signoff/$(DESIGN).toml | tee build/signoff/full_power.txt
 	$(MAKE) checks
 	python3 checks/keepout.py --def $(BUILD)/final/$(DESIGN).def --gds $(BUILD)/final/$(DESIGN).gds
 	$(MAKE) sim-scan sim-xcheck GATE_NETLIST=$(BUILD)/final/$(DESIGN).v
 	$(MAKE) eco eco-checks
 	signoff run $(ECO_SIGNOFF) -j $(THREADS) --record --out build/signoff/full_1g11
 	python3 flow/path_excerpt.py build/signoff/full_1g11/timing | tee build/signoff/full_1g11_paths.txt
+	python3 flow/power_breakdown.py build/signoff/full_1g11 --config $(ECO_SIGNOFF) | tee build/signoff/full_1g11_power.txt
 	$(MAKE) sim-scan sim-xcheck GATE_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v
 
 # the release bars on both revisions, against the figures that make signoff recorded

@@ -98,3 +98,8 @@ names = [
   "fill_tdata[453]"
 ]
 reason = "a pointer candidate takes word bits 47 to 6 as its line, so the byte offset within the line is never read"
+
+# power at the workload, release 1.2's target: 5% under release 1.1's 198.4 mW
+[[goal]]
+figure = "power_mw"
+max = 188.5

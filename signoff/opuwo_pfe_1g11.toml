@@ -121,6 +121,11 @@ workload = "test=workload +period_ns=0.9009"
 figure = "period_ns"
 max = 0.9009
 
+# power at the workload, release 1.2's target: 5% under release 1.1's 204.2 mW
+[[goal]]
+figure = "power_mw"
+max = 194.0
+
 # no instance of the frozen database is removed
 [[goal]]
 figure = "cells_removed"
