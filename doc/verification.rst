@@ -324,6 +324,19 @@ reports it for every chain.
 ``make sim-scan-bad`` exchanges the scan inputs of two flops in a copy of
 the netlist with ``tests/swap_scan_inputs.py``, and the run must fail on it.
 
+Random start
+~~~~~~~~~~~~
+
+``make sim-random`` plays every testbench run on the RTL in the four-state
+simulator, each from a random two-state start of every register and memory
+word of the block, once for each of the seeds 11, 12 and 13. The RTL's
+assertions hold only after a reset. The region table's check waits for a
+reset that it has seen, and passes. The other units' concurrent assertions
+are disabled by their reset alone, and the simulator fails some of them at
+the first clock edge, before any reset, with seed 13, although their disable
+holds there. ``make sim-random`` therefore fails, and it is not yet part of
+``make signoff``.
+
 Unknown start
 ~~~~~~~~~~~~~
 
@@ -362,7 +375,11 @@ with it the same draw (``signoff run --only lock,design,bench,coverage,mutants``
 on the commit that added the run) caught 29 of 31, ``test_clock`` catching
 that mutant, with the same 20 of 20 in control logic.
 
-The survivor that remains holds the read enable of a lane queue at 1, so
+With the clock gates of the macros and the write buffers (run 09), the same
+check caught all 30 mutants of its draw, one more being proved equivalent,
+and 20 of 20 in control logic.
+
+In release 1.1's draw, the survivor that remained held the read enable of a lane queue at 1, so
 the register file is read in every cycle. No port can see it: the queue's read data reaches ``pf_data`` only
 in the cycle after a grant, the granted queue is read in that cycle in both
 designs, from the same read pointer and the same contents, and a grant and
