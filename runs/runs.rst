@@ -164,3 +164,48 @@ estimate.
      - as run 08e
      - 0 router, 0 deck
      - 13,154 (91,865 cells)
+   * - 09a
+     - power recovery: macro and write-buffer clock gates
+     - routed
+     - +12.5 (flow)
+     - 0
+     - +8.3 after routed repair (flow)
+     - 137 in the update after repair, 0 at its end
+     - 0 router
+     - 13,094 (91,506 cells, 10,078 hold cells)
+   * - 09b
+     - scan order by leaf clock net, chains read through buffers only
+     - tree
+     - +34.0 (flow)
+     - 0
+     - +10.0 (flow)
+     -
+     -
+     - 9,504 hold cells after the tree
+   * - 09c
+     - scan order by leaf clock net, chains read through inverters too
+     - tree
+     - +22.2 (flow)
+     - 0
+     - +10.0 (flow)
+     -
+     -
+     - 6,506 hold cells after the tree
+   * - 09d
+     - x4 clock gate on each memory branch
+     - routed, GDS, whole sign-off at 1.07 GHz without --record: all but record pass, 104.99 mW
+     - +8.7
+     - 0
+     - +5.5
+     - 96 in the update after repair, 0 at its end
+     - 0 router
+     - 12,776 (87,180 cells, 6,010 hold cells)
+   * - 09e
+     - trial: leaves toured by clock latency
+     - tree
+     - +44.9 (flow)
+     - 0
+     - +10.0 (flow)
+     -
+     -
+     - 5,832 hold cells after the tree

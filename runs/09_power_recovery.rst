@@ -1,0 +1,345 @@
+Run 09: power and area recovery
+===============================
+
+Release 1.1 (run 08r) burns 198.4 mW at the testbench's workload at
+1.07 GHz and 204.2 mW at 1.11 GHz, and carries 6,270 hold cells. This record
+splits that power by group and by unit, ranks the measures by it, and
+follows the working runs of clock gating, scan order and hold margins. The
+last of them, run 09d, was signed off at 1.07 GHz as a working run, without
+``--record``; the 1.11 GHz revision has not been made again from it.
+
+Where the power goes
+--------------------
+
+``flow/power_breakdown.py`` reads the per-instance table of sign-off's power
+check (``power/instances.tsv``, internal, switching and leakage power of each
+cell at the workload's activity, typical corner) and adds the configuration's
+fixed estimate for each macro, so that its rows add up to the run's
+``power_mw``; a table that does not add up is an error. The registers'
+clock-pin share is estimated: the lowest tenth of a register cell's internal
+power among its clocked instances, where Q scarcely toggles.
+
+Run 08r at 1.07 GHz (``build/signoff/full`` of the release build):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - group
+     - mW
+     - share
+     - cells
+   * - memories, the views' Liberty (clock pins and inputs)
+     - 115.52
+     - 58.2%
+     - 32
+   * - memories, the configuration's fixed estimate
+     - 38.40
+     - 19.4%
+     -
+   * - clock tree buffers and clock gates
+     - 7.82
+     - 3.9%
+     - 1,267
+   * - registers' clock pins (estimated)
+     - 11.84
+     - 6.0%
+     - 13,336
+   * - registers, the rest
+     - 3.19
+     - 1.6%
+     -
+   * - combinational logic
+     - 7.33
+     - 3.7%
+     - 59,015
+   * - hold cells
+     - 0.91
+     - 0.5%
+     - 6,270
+   * - repair buffers
+     - 8.95
+     - 4.5%
+     - 11,977
+   * - leakage, all cells
+     - 4.46
+     - 2.2%
+     -
+   * - total
+     - 198.43
+     -
+     -
+
+By unit (mW; clock is the registers' clock pins and, for the last row, the
+tree):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - unit
+     - memories
+     - clock
+     - registers
+     - logic
+     - leakage
+     - total
+   * - ``u_issue``
+     - 52.54
+     - 0.38
+     - 0.09
+     - 0.14
+     - 1.03
+     - 54.19
+   * - ``u_stride``
+     - 35.09
+     - 4.15
+     - 0.68
+     - 1.40
+     - 1.07
+     - 42.39
+   * - ``u_track``
+     - 35.13
+     - 1.83
+     - 0.32
+     - 0.42
+     - 1.04
+     - 38.74
+   * - ``u_filter``
+     - 31.16
+     - 2.22
+     - 0.64
+     - 1.10
+     - 1.05
+     - 36.16
+   * - tree, repair, hold and top logic
+     - 0
+     - 7.77
+     - 0
+     - 11.20
+     - 0.13
+     - 19.10
+   * - ``u_scan``
+     - 0
+     - 2.08
+     - 1.31
+     - 2.87
+     - 0.10
+     - 6.37
+   * - ``u_regs``
+     - 0
+     - 0.82
+     - 0.07
+     - 0.04
+     - 0.01
+     - 0.93
+   * - ``u_region_table``, ``u_desc_in``, ``u_init``
+     - 0
+     - 0.40
+     - 0.08
+     - 0.02
+     - 0.02
+     - 0.55
+
+The 1.11 GHz revision's table has the same shape: 119.88 mW in the views'
+Liberty, 38.40 mW of fixed estimate, 12.29 mW at the registers' clock pins
+and 8.12 mW in the tree, of 204.15 mW.
+
+Each macro's view charges its clock pins 1.35 pJ on each edge, with or
+without an access, and its data pins 0.013 pJ a toggle. The 40 clock pins
+therefore draw 115.2 of the 115.5 mW whatever the enables do, and a chip
+enable that is asserted less often saves next to nothing unless it also
+stops the macro's clock. The fixed estimate does not follow the activity at
+all. At the workload the macros are enabled in 14 to 25% of the cycles (stream
+table banks), 44 to 46% (filter banks), 27% (tracker banks) and 16% (lane
+queues, read 7.6% and write 8.5%), from the activity of run 08r.
+
+The measures, ranked by what they can reach:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - measure
+     - draw it acts on (run 08r)
+     - expected saving
+   * - each macro's clock gated by its enables
+     - 115.2 mW at the 40 clock pins
+     - about 87 mW, from the enables' duty
+   * - write-buffer slots of the stream table and the tracker gated
+     - 2,304 and 992 registers, about 4.5 mW with their leaves
+     - about 3 mW, and their load multiplexers
+   * - hold cells at their cause
+     - 0.9 mW, 6,270 cells
+     - under 1 mW, and up to 2,000 cells
+   * - repair buffers
+     - 9.0 mW, 11,977 cells
+     - follows the timing margin
+   * - register port and counters gated
+     - under 1 mW
+     - left out
+
+Working runs
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - run
+     - change
+     - result
+   * - 09a
+     - a clock gate in each memory wrapper on the macro's enables, taking
+       the tap buffer's place in its branch; a gate on each write-buffer
+       slot of the stream table (32) and the tracker (16), the slots loading
+       without a hold path; each register gate placed at the centre of its
+       registers after global placement
+     - synthesis 68,123 cells (69,949 in run 08), 200 clock gates; placed
+       setup +77.2 ps (ideal clocks); after the tree 9,878 hold cells and a
+       memory clock lead of 34.1 ps at SS and 17.1 ps at FF; routed
+       91,506 cells (91,865), of them 10,078 hold cells (6,270), area
+       13,094 um\ :sup:`2` (13,154); update after repair from 137
+       overflowing edges (207); router's routed setup +12.5 ps, 0 router
+       violations
+   * - 09b
+     - scan chains reordered after the tree by leaf clock net, first and
+       last register of each chain kept
+     - the chains were read through buffers only and most stopped at the
+       first inverter pair that repair had put on a hop, so few were
+       reordered: hops between leaf nets 472 before, 171 after; 9,504 hold
+       cells after the tree
+   * - 09c
+     - as 09b, the chains read through inverters too
+     - hops between leaf nets 8,055 before, 1,526 after; after the tree
+       6,506 hold cells (9,878 in 09a), setup +22.2 ps at placement
+       parasitics, memory clock lead 34.2 ps at SS and 17.2 ps at FF
+   * - 09d
+     - each memory's gate swapped to the x4 size when its branch is built
+     - after the tree 5,860 hold cells, setup +23.0 ps at placement
+       parasitics; memory clock lead 44.9 ps at SS (-17.7 to 75.0 over the
+       40 pins) and 15.0 ps at FF (-32.4 to 44.0), against 34.2 and 17.2 ps
+       with spreads of -58.7 to 150.2 and -47.9 to 73.3 ps in 09c; routed
+       87,180 cells (91,865 in run 08r), 6,010 hold cells (6,270), area
+       12,776 um\ :sup:`2` (13,154); update after repair from 96
+       overflowing edges (207), 0 at its end; router's routed setup
+       +2.3 ps, hold +8.1 ps after its repair, 0 router violations
+   * - 09e
+     - trial on 09d's placement: the leaves of each chain toured so that a
+       hop goes to a leaf of later clock (at FF) only when none of the same
+       or earlier clock, within 2 ps, is left
+     - after the tree 5,832 hold cells (5,860), lead unchanged; not taken
+       into the flow
+
+The hold cells rose by 3,800 with the gates. Their chains end mostly on scan
+inputs (3,634 after the tree in 09a, against 1,557 in run 08r) and register
+data inputs (862, against 843). The worst hold paths after the tree show the
+cause: a scan hop between two slots of one write buffer, each slot behind its
+own gate, has 25 to 31 ps of clock to QN against 8 ps of uncertainty, a
+library hold time of 5 to 8 ps and 30 to 40 ps of derate between the two
+branches that the common path does not remove, so each such hop needs a hold
+cell at the tree stage's 10 ps margin. Of the scan hops that took hold cells
+after the tree in 09b, 3,337 joined registers of different leaf nets and 3 of
+one. Ordering each chain by leaf clock net after the tree (09c) leaves 1,526
+hops between leaves and brings the hold cells back to about release 1.1's
+count after the tree. After the tree, 09d's hold cells end on scan inputs (796 endpoints, 764 of
+them on hops between leaves), register data inputs (1,055, against 843 in
+run 08r) and macro inputs (104 cells), and 3,124 of the 5,860 stand in chains
+of two or more. The data inputs that gained are the stream table's write
+buffers (225 endpoints, 1 in run 08r): each slot shifts into the one before,
+and the two slots hang on different gates. Ordering the leaves by latency
+(09e) gained only 28 cells, so the hops left between leaves are not the bulk.
+A trial of the tree stage's hold margin at 4 ps in
+place of 10 on 09b's order gave 8,765 hold cells; the margin is left at 10 ps
+until the routed figures show what sign-off reads.
+
+Sign-off of run 09d at 1.07 GHz
+-------------------------------
+
+``signoff run signoff/opuwo_pfe.toml`` on run 09d's layout (``make final``
+of the commit "Flow: a stronger clock gate on each memory branch"), without
+``--record``: every check passed but ``record``, whose three misses are the
+figures that moved from the recorded ones (power, cell area, synthesized
+cells); frozen, antenna, rebuilt, levels and faults had nothing to judge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - run 08r
+     - run 09d
+   * - power at the workload, 1.07 GHz
+     - 198.43 mW
+     - 104.99 mW
+   * - of it, memories (views' Liberty and fixed estimate)
+     - 153.92 mW
+     - 67.04 mW
+   * - of it, clock tree and gates
+     - 7.82 mW
+     - 5.40 mW
+   * - clock gates
+     - 120, in the region table
+     - 200: the region table's 120, 32 on the macros' 40 clock pins, 48 on
+       3,296 write-buffer registers
+   * - final cells, fill and taps aside; cell area
+     - 91,865; 13,154 um\ :sup:`2`
+     - 87,180; 12,776 um\ :sup:`2`
+   * - hold cells after routing
+     - 6,270
+     - 6,010
+   * - memory clock lead, FF / SS (flow, after the tree)
+     - 15.9 / 40.1 ps
+     - 15.0 / 44.9 ps
+   * - setup WNS, TNS, func, SS
+     - +26.0 ps, 0
+     - +8.7 ps, 0
+   * - hold, FF, both modes
+     - +6.2 ps
+     - +5.5 ps
+   * - endpoints under 34 ps, func, SS
+     - 3
+     - 21
+   * - update after repair, overflowing edges
+     - 207
+     - 96
+   * - router and deck violations
+     - 0, 0
+     - 0, 0
+   * - wire length
+     - 1,054,341 um
+     - 1,045,877 um
+   * - IR drop, VDD / VSS
+     - 2.30% / 1.54%
+     - 2.21% / 1.39%
+
+The three worst setup paths start at the hit port and at the filter's epoch
+register (``flow/path_excerpt.py``)::
+
+      8.7 ps  hit_valid -> u_track.hit_line_q[2]$_DFFE_PP_
+     11.3 ps  u_filter.epoch[1]$_SDFFE_PP0P_ -> u_filter.duplicate[2]$_SDFF_PP0_
+     17.3 ps  u_filter.epoch[1]$_SDFFE_PP0P_ -> u_filter.duplicate[3]$_SDFF_PP0_
+
+The worst hold path joins two write-buffer slots of different banks through
+a scan hop (5.5 ps, in both modes). The worst clock-gate enable is a stream
+table bank's, from the stream hash (+63.1 ps at SS in func, from
+``u_desc_in.key[12]`` to ``u_stride.gen_bank[2].u_bank.u_gate.u_icg/ENA``).
+
+The registers' clock-pin estimate of the breakdown (2.15 mW in 09d) is not
+to be read against run 08r's: with 3,300 more registers gated, the lowest
+tenth of a register cell's internal power falls on gated registers, so the
+split between clock pins and the rest moves. Their sum fell from 15.03 to
+11.45 mW. The memories' fixed estimate of the configuration (38.40 mW) is now
+more than half of what the memories draw.
+
+Open
+----
+
+* The 1.11 GHz revision by the ECO rounds on run 09d's database, its power,
+  and the 21 endpoints under 34 ps at 1.07 GHz that those rounds must lift.
+* The SLVT share of run 09d was not measured (``make checks`` was not run on
+  its final netlist), nor were the netlist simulations of its final netlist.
+* The hold cells: the tree stage's margin of 10 ps stacks on the 8 ps of
+  hold uncertainty that sign-off also reads; gates on the slots that the
+  chains cross add derate that the common path does not remove.
+* The memory clock lead (34.1 / 17.1 ps against 50 / 27 ps).
