@@ -4,6 +4,7 @@ rtl/pfe_clock_gate.sv
 rtl/pfe_reset_sync.sv
 rtl/pfe_sync_bit.sv
 rtl/pfe_init.sv
+rtl/pfe_reset_seen.sv
 rtl/pfe_sram_256x64.sv
 rtl/pfe_sram_256x32.sv
 rtl/pfe_regfile_64x64.sv

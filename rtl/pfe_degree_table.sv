@@ -13,6 +13,13 @@ module pfe_degree_table
   output logic [EVENT_W-1:0]  drop
 );
 
+`ifndef SYNTHESIS
+  // invariants below are checked once a reset has been seen
+  bit reset_seen;
+
+  pfe_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen(reset_seen));
+`endif
+
   localparam int ENTRIES = 8;
   localparam logic [3:0] SUM_HIGH = 4'b0100;
   localparam logic [3:0] SUM_LOW = 4'b1100;
@@ -206,7 +213,9 @@ module pfe_degree_table
     sum <= next_sum;
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (used & (used + 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(span_take & ~span_dropped));
+`ifndef SYNTHESIS
+  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert ((used & (used + 1'b1)) == '0);
+  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert ($onehot0(span_take & ~span_dropped));
+`endif
 
 endmodule

@@ -21,6 +21,13 @@ module pfe_issue
   output logic [EVENT_W-1:0]                      credit_drop
 );
 
+`ifndef SYNTHESIS
+  // invariants below are checked once a reset has been seen
+  bit reset_seen;
+
+  pfe_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen(reset_seen));
+`endif
+
   localparam int LANE_W = BANK_W;
   localparam int DEPTH_W = 6;
 
@@ -180,11 +187,15 @@ module pfe_issue
 
   // invariants
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : gen_check
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(enqueue_valid[lane] && queue_full[lane]));
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) occupancy[lane] <= 7'd64);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) occupancy[lane][DEPTH_W-1:0] == DEPTH_W'(write_pointer[lane] - read_pointer[lane]));
+`ifndef SYNTHESIS
+    always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (!(enqueue_valid[lane] && queue_full[lane]));
+    always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (occupancy[lane] <= 7'd64);
+    always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (occupancy[lane][DEPTH_W-1:0] == DEPTH_W'(write_pointer[lane] - read_pointer[lane]));
+`endif
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) issue |-> credit_count != '0);
+`ifndef SYNTHESIS
+  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (!(issue) || (credit_count != '0));
+`endif
 
 endmodule

@@ -133,13 +133,7 @@ module pfe_region_table
   // A random start state need not keep this rule, so it is checked only once a reset has been seen.
   bit reset_seen;
 
-  initial reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (reset === 1'b1) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  pfe_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen(reset_seen));
 
   // A region can only be active with every staged word written. The check is procedural, since
   // the random-start simulation fails the concurrent form at the first edge despite its disable.

@@ -19,6 +19,13 @@ module pfe_stride_buffer
   output logic             drop
 );
 
+`ifndef SYNTHESIS
+  // invariants below are checked once a reset has been seen
+  bit reset_seen;
+
+  pfe_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen(reset_seen));
+`endif
+
   localparam int DEPTH = 4;
 
   // slot 0 is the oldest, and used slots are contiguous from it
@@ -141,8 +148,10 @@ module pfe_stride_buffer
   end
 
   // used slots stay contiguous and hold distinct rows
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (used & (used + 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(lookup_match));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(write_match));
+`ifndef SYNTHESIS
+  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert ((used & (used + 1'b1)) == '0);
+  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert ($onehot0(lookup_match));
+  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert ($onehot0(write_match));
+`endif
 
 endmodule

@@ -23,6 +23,13 @@ module pfe_track
   output logic [EVENT_W-1:0]  writeback_drop
 );
 
+`ifndef SYNTHESIS
+  // invariants below are checked once a reset has been seen
+  bit reset_seen;
+
+  pfe_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen(reset_seen));
+`endif
+
   localparam int ENTRY_W = 1 + STREAM_W + LINE_W;
 
   // hit input register
@@ -211,8 +218,10 @@ module pfe_track
       .oldest_entry(oldest_entry)
     );
 
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(lookup_on && record_on));
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) init_active |-> !oldest_valid);
+`ifndef SYNTHESIS
+    always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (!(lookup_on && record_on));
+    always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (!(init_active) || (!oldest_valid));
+`endif
   end
 
   // adjustments go out in the decision cycle
@@ -263,9 +272,11 @@ module pfe_track
   assign record_drop = EVENT_W'(record_drop_q);
   assign writeback_drop = EVENT_W'(writeback_drop_q);
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(bank_useful));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(bank_unused));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) $countones(bank_write_drop) <= 2);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) init_active |-> !(hit_valid_q || head_valid));
+`ifndef SYNTHESIS
+  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert ($onehot0(bank_useful));
+  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert ($onehot0(bank_unused));
+  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert ($countones(bank_write_drop) <= 2);
+  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (!(init_active) || (!(hit_valid_q || head_valid)));
+`endif
 
 endmodule

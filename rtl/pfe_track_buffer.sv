@@ -19,6 +19,13 @@ module pfe_track_buffer
   output logic [ENTRY_W-1:0] oldest_entry
 );
 
+`ifndef SYNTHESIS
+  // invariants below are checked once a reset has been seen
+  bit reset_seen;
+
+  pfe_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen(reset_seen));
+`endif
+
   // slot 0 is the oldest entry, slot 1 is only valid behind slot 0
   logic [1:0]              slot_valid;
   logic [1:0][ROW_W-1:0]   slot_row;
@@ -114,8 +121,10 @@ module pfe_track_buffer
     assign slot_entry[slot] = entry_q;
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) slot_valid[1] |-> slot_valid[0]);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) slot_valid[1] |-> (slot_row[1] != slot_row[0]));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) drain |-> slot_valid[0]);
+`ifndef SYNTHESIS
+  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (!(slot_valid[1]) || (slot_valid[0]));
+  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (!(slot_valid[1]) || ((slot_row[1] != slot_row[0])));
+  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (!(drain) || (slot_valid[0]));
+`endif
 
 endmodule

@@ -14,6 +14,13 @@ module pfe_track_queue
   output logic [STREAM_W-1:0] head_stream
 );
 
+`ifndef SYNTHESIS
+  // invariants below are checked once a reset has been seen
+  bit reset_seen;
+
+  pfe_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen(reset_seen));
+`endif
+
   localparam int DEPTH = 4;
   localparam int RECORD_W = INDEX_W + STREAM_W + LINE_W;
 
@@ -54,7 +61,9 @@ module pfe_track_queue
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) pop |-> head_valid);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) count <= 3'(DEPTH));
+`ifndef SYNTHESIS
+  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (!(pop) || (head_valid));
+  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (count <= 3'(DEPTH));
+`endif
 
 endmodule
