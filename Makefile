@@ -16,7 +16,7 @@ FLOW_SDC := constraints/flow.sdc
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: ci keepout-check-cases synth floorplan place cts route final signoff ci-flow flow-check-cases picture routed-picture corner-picture congestion-picture release equivalence checks check-cases eco-check-cases clean FORCE
+.PHONY: ci keepout-check-cases targets-check-cases synth floorplan place cts route final signoff ci-flow flow-check-cases picture routed-picture corner-picture congestion-picture release equivalence checks check-cases eco-check-cases clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -34,7 +34,7 @@ FLOORPLAN_INPUTS := $(BUILD)/synth/$(DESIGN).v $(FLOW_SDC) flow/settings.tcl flo
 PLACE_INPUTS := $(BUILD)/floorplan.odb $(FLOW_SDC) flow/settings.tcl flow/libraries.tcl flow/place.tcl \
 	flow/scan_stitch.tcl flow/report.tcl
 CTS_INPUTS := $(BUILD)/placed.odb $(FLOW_SDC) flow/settings.tcl flow/libraries.tcl flow/cts.tcl flow/memory_clock.tcl \
-	flow/scan_reorder.tcl flow/clock_report.tcl
+	flow/clock_latency.tcl flow/scan_reorder.tcl flow/clock_report.tcl
 ROUTE_INPUTS := $(BUILD)/cts.odb $(FLOW_SDC) flow/settings.tcl flow/libraries.tcl flow/route.tcl $(ROUTE_HOOKS)
 SYNTH_SETTINGS := NUM_REGIONS=$(NUM_REGIONS)
 
@@ -95,19 +95,34 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/routed.odb flow/gds.py
 		-r flow/gds.py > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; false; }
 	mv $@.new $@
 
+# release targets of both revisions, with the standard cell count for the 1.07 GHz revision alone
+BLOCK_TARGETS := --at-most hold_cells=4300 --at-least memory_clock_lead_FF_ps=27 --at-least memory_clock_lead_SS_ps=50
+CELL_TARGET := --at-most standard_cells=88500
+
+# a revision's figures from its final database and sign-off parasitics, held to the targets:
+# sign-off run folder, database, targets
+block_figures = BLOCK_DB=$(2) PARASITICS=$(1)/parasitics FLOW_SDC=$(FLOW_SDC) FIGURES=$(1)_figures.txt \
+		$(call run_layout,flow/block_figures.tcl) > $(1)_figures.log 2>&1 || { tail -20 $(1)_figures.log; false; }; \
+	python3 checks/block_targets.py $(1)_figures.txt --pending signoff/pending $(3) > $(1)_targets.txt \
+		|| { cat $(1)_targets.txt; false; }; \
+	cat $(1)_targets.txt
+
 # whole sign-off on the routed layout, then the project's own checks and the netlist benches on the final netlist
 # The 1.11 GHz revision follows from the ECO rounds on the signed-off 1.07 GHz database.
 signoff: $(BUILD)/final/$(DESIGN).gds
+	$(MAKE) sim-random
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out build/signoff/full
-	python3 flow/path_excerpt.py build/signoff/full/timing | tee build/signoff/full_paths.txt
-	python3 flow/power_breakdown.py build/signoff/full --config signoff/$(DESIGN).toml | tee build/signoff/full_power.txt
+	set -o pipefail; python3 flow/path_excerpt.py build/signoff/full/timing | tee build/signoff/full_paths.txt
+	set -o pipefail; python3 flow/power_breakdown.py build/signoff/full --config signoff/$(DESIGN).toml | tee build/signoff/full_power.txt
+	$(call block_figures,build/signoff/full,$(BUILD)/final/$(DESIGN).odb,$(BLOCK_TARGETS) $(CELL_TARGET))
 	$(MAKE) checks
 	python3 checks/keepout.py --def $(BUILD)/final/$(DESIGN).def --gds $(BUILD)/final/$(DESIGN).gds
 	$(MAKE) sim-scan sim-xcheck GATE_NETLIST=$(BUILD)/final/$(DESIGN).v
 	$(MAKE) eco eco-checks
 	signoff run $(ECO_SIGNOFF) -j $(THREADS) --record --out build/signoff/full_1g11
-	python3 flow/path_excerpt.py build/signoff/full_1g11/timing | tee build/signoff/full_1g11_paths.txt
-	python3 flow/power_breakdown.py build/signoff/full_1g11 --config $(ECO_SIGNOFF) | tee build/signoff/full_1g11_power.txt
+	set -o pipefail; python3 flow/path_excerpt.py build/signoff/full_1g11/timing | tee build/signoff/full_1g11_paths.txt
+	set -o pipefail; python3 flow/power_breakdown.py build/signoff/full_1g11 --config $(ECO_SIGNOFF) | tee build/signoff/full_1g11_power.txt
+	$(call block_figures,build/signoff/full_1g11,$(ECO_BUILD)/final/$(DESIGN).odb,$(BLOCK_TARGETS))
 	$(MAKE) sim-scan sim-xcheck GATE_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v
 
 # the release bars on both revisions, against the figures that make signoff recorded
@@ -264,6 +279,35 @@ keepout-check-cases:
 			echo "keepout did not fail on $$name as expected"; exit 1; fi; \
 	done; echo "keepout passed the clean case and failed on every bad one"
 
+# the release targets' check on small figure files, each bad in one way
+TARGET_CASES := tests/cases/targets
+TARGET_CASE_GOALS := --at-most hold_cells=4300 --at-most standard_cells=88500 \
+	--at-least memory_clock_lead_FF_ps=27 --at-least memory_clock_lead_SS_ps=50
+TARGET_CHECK_CASES := \
+	missed.txt:no_pending:hold_cells.is.6010 \
+	missed.txt:other_pending:hold_cells.is.6010 \
+	unparsed.txt:no_pending:is.not.a.figure \
+	short.txt:no_pending:no.figure.standard_cells \
+	empty.txt:no_pending:holds.no.figures
+
+targets-check-cases:
+	@mkdir -p $(BUILD)/target_cases
+	@for case in clean.txt:no_pending missed.txt:hold_pending; do \
+		IFS=: read figures pending <<< "$$case"; \
+		python3 checks/block_targets.py $(TARGET_CASES)/$$figures --pending $(TARGET_CASES)/$$pending $(TARGET_CASE_GOALS) \
+			> $(BUILD)/target_cases/pass.out 2>&1 \
+			|| { cat $(BUILD)/target_cases/pass.out; echo "block_targets failed on $$figures with $$pending"; exit 1; }; \
+	done
+	@for case in $(TARGET_CHECK_CASES); do \
+		IFS=: read figures pending reason <<< "$$case"; \
+		out=$(BUILD)/target_cases/$${figures%.txt}_$$pending.out; \
+		python3 checks/block_targets.py $(TARGET_CASES)/$$figures --pending $(TARGET_CASES)/$$pending $(TARGET_CASE_GOALS) \
+			> $$out 2>&1; status=$$?; \
+		grep '^FAIL' $$out; \
+		if [ $$status -ne 1 ] || ! grep -q "^FAIL: .*$$reason" $$out; then \
+			echo "block_targets did not fail on $$figures with $$pending as expected"; exit 1; fi; \
+	done; echo "block_targets passed the clean and the listed case and failed on every bad one"
+
 clean:
 	rm -rf $(BUILD)
 
@@ -275,7 +319,7 @@ ci:
 	python3 tests/gen_cases.py --out $(CASE_CHECK_DIR)
 	for case in $$(ls $(CASE_CHECK_DIR)); do diff -r -q tests/cases/$$case $(CASE_CHECK_DIR)/$$case || exit 1; done
 	signoff run signoff/$(DESIGN).toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/function
-	$(MAKE) check-cases eco-check-cases views-check-cases keepout-check-cases
+	$(MAKE) check-cases eco-check-cases views-check-cases keepout-check-cases targets-check-cases
 	$(MAKE) ci-flow
 
 # the 1.11 GHz revision and the hand-off views of both

@@ -1,12 +1,4 @@
-set memory_clock_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-            lappend memory_clock_pins "[$inst getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-}
+set memory_clock_pins [memory_clock_pins $block]
 
 set report [open $out/clock_tree.txt w]
 puts $report [format "%-9s %-6s %8s %8s %8s %8s" clock corner min_ps mean_ps max_ps spread_ps]
@@ -20,11 +12,9 @@ foreach clock {core_clk mgmt_clk} {
 }
 puts $report ""
 foreach corner {slow fast} {
-    set leaves [mean [register_latencies core_clk $corner]]
-    set memories [lmap name $memory_clock_pins {clock_latency [get_pins $name] core_clk $corner}]
+    lassign [memory_clock_lead $corner $memory_clock_pins] lead earliest latest count
     puts $report [format "memory clock lead at the %s corner: %.1f ps (mean), %.1f to %.1f ps over %d pins" $corner \
-        [expr {$leaves - [mean $memories]}] [expr {$leaves - [tcl::mathfunc::max {*}$memories]}] \
-        [expr {$leaves - [tcl::mathfunc::min {*}$memories]}] [llength $memories]]
+        $lead $earliest $latest $count]
 }
 puts $report ""
 puts $report "hold cells inserted: $hold_cells"

@@ -1,25 +1,4 @@
-proc mean {values} {
-    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
-}
-
-# The latency of a clock's rising edge at a pin, midway between early and late. The property
-# arrival_max_rise would also hold the test_mode input delay that reaches the clock mux.
-proc clock_latency {pin clock corner} {
-    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-    if {![regexp "\\($clock \\^\\) r (\[0-9.-\]+):(\[0-9.-\]+)" $text -> early late]} {
-        error "no arrival of $clock at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2}
-}
-
-proc register_latencies {clock corner} {
-    set latencies {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-        lappend latencies [clock_latency $pin $clock $corner]
-    }
-    return $latencies
-}
+source [file join [file dirname [info script]] clock_latency.tcl]
 
 proc centre_of {inst} {
     set box [$inst getBBox]
