@@ -15,13 +15,6 @@ module pfe_cfg_mgmt (
   input  logic [31:0] core_read_data
 );
 
-`ifndef SYNTHESIS
-  // invariants below are checked once a reset has been seen
-  bit reset_seen;
-
-  pfe_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen(reset_seen));
-`endif
-
   typedef enum logic [1:0] {
     STATE_WAIT,
     STATE_IDLE,
@@ -119,8 +112,11 @@ module pfe_cfg_mgmt (
   end
 
 `ifndef SYNTHESIS
+  // the checks start once a reset has been seen
+  pfe_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen());
+
   // A request held over an edge keeps its access. The copies below hold the edge before, and are
-  // loaded before the check starts, since reset_seen rises only at an edge of its own.
+  // loaded before the check starts, since the seen flag rises only at an edge of its own.
   logic        request_q;
   logic [42:0] hold_q;
 
@@ -129,7 +125,7 @@ module pfe_cfg_mgmt (
     hold_q <= {hold_we, hold_addr, hold_wdata};
   end
 
-  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (!(request && request_q) || ({hold_we, hold_addr, hold_wdata} == hold_q));
+  always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert (!(request && request_q) || ({hold_we, hold_addr, hold_wdata} == hold_q));
 `endif
 
 endmodule

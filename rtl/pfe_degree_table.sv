@@ -13,13 +13,6 @@ module pfe_degree_table
   output logic [EVENT_W-1:0]  drop
 );
 
-`ifndef SYNTHESIS
-  // invariants below are checked once a reset has been seen
-  bit reset_seen;
-
-  pfe_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen(reset_seen));
-`endif
-
   localparam int ENTRIES = 8;
   localparam logic [3:0] SUM_HIGH = 4'b0100;
   localparam logic [3:0] SUM_LOW = 4'b1100;
@@ -214,8 +207,11 @@ module pfe_degree_table
   end
 
 `ifndef SYNTHESIS
-  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert ((used & (used + 1'b1)) == '0);
-  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert ($onehot0(span_take & ~span_dropped));
+  // the checks start once a reset has been seen
+  pfe_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen());
+
+  always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert ((used & (used + 1'b1)) == '0);
+  always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert ($onehot0(span_take & ~span_dropped));
 `endif
 
 endmodule

@@ -27,13 +27,6 @@ module pfe_filter_bank
   output logic                     queue_full_drop
 );
 
-`ifndef SYNTHESIS
-  // invariants below are checked once a reset has been seen
-  bit reset_seen;
-
-  pfe_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen(reset_seen));
-`endif
-
   // write buffer, entry 0 is the oldest
   logic [1:0]              buffer_valid;
   logic [1:0][ROW_W-1:0]   buffer_row;
@@ -223,10 +216,13 @@ module pfe_filter_bank
 
   // invariants
 `ifndef SYNTHESIS
-  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (!(buffer_valid[1]) || (buffer_valid[0]));
-  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (!(buffer_valid[1] && buffer_row[0] == buffer_row[1]));
-  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (!(record && shifted_valid[1] && !(|shifted_same_row)));
-  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (!(init_active && (any_request || buffer_valid[0] || q_valid)));
+  // the checks start once a reset has been seen
+  pfe_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen());
+
+  always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert (!(buffer_valid[1]) || (buffer_valid[0]));
+  always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert (!(buffer_valid[1] && buffer_row[0] == buffer_row[1]));
+  always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert (!(record && shifted_valid[1] && !(|shifted_same_row)));
+  always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert (!(init_active && (any_request || buffer_valid[0] || q_valid)));
 `endif
 
 endmodule

@@ -21,13 +21,6 @@ module pfe_issue
   output logic [EVENT_W-1:0]                      credit_drop
 );
 
-`ifndef SYNTHESIS
-  // invariants below are checked once a reset has been seen
-  bit reset_seen;
-
-  pfe_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen(reset_seen));
-`endif
-
   localparam int LANE_W = BANK_W;
   localparam int DEPTH_W = 6;
 
@@ -188,14 +181,17 @@ module pfe_issue
   // invariants
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : gen_check
 `ifndef SYNTHESIS
-    always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (!(enqueue_valid[lane] && queue_full[lane]));
-    always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (occupancy[lane] <= 7'd64);
-    always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (occupancy[lane][DEPTH_W-1:0] == DEPTH_W'(write_pointer[lane] - read_pointer[lane]));
+    always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert (!(enqueue_valid[lane] && queue_full[lane]));
+    always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert (occupancy[lane] <= 7'd64);
+    always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert (occupancy[lane][DEPTH_W-1:0] == DEPTH_W'(write_pointer[lane] - read_pointer[lane]));
 `endif
   end
 
 `ifndef SYNTHESIS
-  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (!(issue) || (credit_count != '0));
+  // the checks start once a reset has been seen
+  pfe_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen());
+
+  always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert (!(issue) || (credit_count != '0));
 `endif
 
 endmodule

@@ -24,13 +24,6 @@ module pfe_stride
   output logic [EVENT_W-1:0]                 adjust_drop
 );
 
-`ifndef SYNTHESIS
-  // invariants below are checked once a reset has been seen
-  bit reset_seen;
-
-  pfe_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen(reset_seen));
-`endif
-
   // k times a stride fits in 19 bits for k up to 5
   localparam int MULTIPLE_W = 19;
   localparam logic [63:0] INIT_ENTRY = 64'h1000_0000_0000_0000;
@@ -464,9 +457,12 @@ module pfe_stride
 
   // at most one write-back a cycle, and none waits during the initialization
 `ifndef SYNTHESIS
-  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert ($onehot0(buffer_write));
-  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (!(init_active) || (head_valid == '0));
-  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (!(c4_valid) || (c4_degree != '0));
+  // the checks start once a reset has been seen
+  pfe_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen());
+
+  always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert ($onehot0(buffer_write));
+  always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert (!(init_active) || (head_valid == '0));
+  always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert (!(c4_valid) || (c4_degree != '0));
 `endif
 
 endmodule

@@ -19,13 +19,6 @@ module pfe_stride_buffer
   output logic             drop
 );
 
-`ifndef SYNTHESIS
-  // invariants below are checked once a reset has been seen
-  bit reset_seen;
-
-  pfe_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen(reset_seen));
-`endif
-
   localparam int DEPTH = 4;
 
   // slot 0 is the oldest, and used slots are contiguous from it
@@ -149,9 +142,12 @@ module pfe_stride_buffer
 
   // used slots stay contiguous and hold distinct rows
 `ifndef SYNTHESIS
-  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert ((used & (used + 1'b1)) == '0);
-  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert ($onehot0(lookup_match));
-  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert ($onehot0(write_match));
+  // the checks start once a reset has been seen
+  pfe_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen());
+
+  always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert ((used & (used + 1'b1)) == '0);
+  always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert ($onehot0(lookup_match));
+  always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert ($onehot0(write_match));
 `endif
 
 endmodule

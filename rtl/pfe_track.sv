@@ -23,13 +23,6 @@ module pfe_track
   output logic [EVENT_W-1:0]  writeback_drop
 );
 
-`ifndef SYNTHESIS
-  // invariants below are checked once a reset has been seen
-  bit reset_seen;
-
-  pfe_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen(reset_seen));
-`endif
-
   localparam int ENTRY_W = 1 + STREAM_W + LINE_W;
 
   // hit input register
@@ -219,8 +212,8 @@ module pfe_track
     );
 
 `ifndef SYNTHESIS
-    always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (!(lookup_on && record_on));
-    always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (!(init_active) || (!oldest_valid));
+    always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert (!(lookup_on && record_on));
+    always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert (!(init_active) || (!oldest_valid));
 `endif
   end
 
@@ -273,10 +266,13 @@ module pfe_track
   assign writeback_drop = EVENT_W'(writeback_drop_q);
 
 `ifndef SYNTHESIS
-  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert ($onehot0(bank_useful));
-  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert ($onehot0(bank_unused));
-  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert ($countones(bank_write_drop) <= 2);
-  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (!(init_active) || (!(hit_valid_q || head_valid)));
+  // the checks start once a reset has been seen
+  pfe_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen());
+
+  always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert ($onehot0(bank_useful));
+  always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert ($onehot0(bank_unused));
+  always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert ($countones(bank_write_drop) <= 2);
+  always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert (!(init_active) || (!(hit_valid_q || head_valid)));
 `endif
 
 endmodule

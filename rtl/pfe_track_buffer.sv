@@ -19,13 +19,6 @@ module pfe_track_buffer
   output logic [ENTRY_W-1:0] oldest_entry
 );
 
-`ifndef SYNTHESIS
-  // invariants below are checked once a reset has been seen
-  bit reset_seen;
-
-  pfe_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen(reset_seen));
-`endif
-
   // slot 0 is the oldest entry, slot 1 is only valid behind slot 0
   logic [1:0]              slot_valid;
   logic [1:0][ROW_W-1:0]   slot_row;
@@ -122,9 +115,12 @@ module pfe_track_buffer
   end
 
 `ifndef SYNTHESIS
-  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (!(slot_valid[1]) || (slot_valid[0]));
-  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (!(slot_valid[1]) || ((slot_row[1] != slot_row[0])));
-  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (!(drain) || (slot_valid[0]));
+  // the checks start once a reset has been seen
+  pfe_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen());
+
+  always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert (!(slot_valid[1]) || (slot_valid[0]));
+  always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert (!(slot_valid[1]) || ((slot_row[1] != slot_row[0])));
+  always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert (!(drain) || (slot_valid[0]));
 `endif
 
 endmodule

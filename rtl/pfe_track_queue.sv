@@ -14,13 +14,6 @@ module pfe_track_queue
   output logic [STREAM_W-1:0] head_stream
 );
 
-`ifndef SYNTHESIS
-  // invariants below are checked once a reset has been seen
-  bit reset_seen;
-
-  pfe_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen(reset_seen));
-`endif
-
   localparam int DEPTH = 4;
   localparam int RECORD_W = INDEX_W + STREAM_W + LINE_W;
 
@@ -62,8 +55,11 @@ module pfe_track_queue
   end
 
 `ifndef SYNTHESIS
-  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (!(pop) || (head_valid));
-  always @(posedge clk) if (reset === 1'b0 && reset_seen) assert (count <= 3'(DEPTH));
+  // the checks start once a reset has been seen
+  pfe_reset_seen u_reset_seen (.clk(clk), .reset(reset), .seen());
+
+  always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert (!(pop) || (head_valid));
+  always @(posedge clk) if (reset === 1'b0 && u_reset_seen.seen) assert (count <= 3'(DEPTH));
 `endif
 
 endmodule
