@@ -19,6 +19,26 @@ each for at least four cycles of its own clock. After ``core_rst_n`` rises
 the block initializes its tables and raises its readies at most 262 core
 cycles later.
 
+Test and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+``scan_en`` is also the test enable of every clock gate in the block, so it
+must be held at 0 whenever the block works. At 1 every gate is open, and the
+write-buffer slots and the memories are clocked on every edge whatever their
+enables, which overwrites their contents. A scan shift, or any cycle with
+``scan_en`` at 1, therefore leaves the memories and the buffers undefined.
+After test the NIC must assert ``core_rst_n`` and ``mgmt_rst_n`` with
+``test_mode`` and ``scan_en`` at 0, and wait for the readies, before any
+traffic. The core reset reinitializes the tables and returns every register
+to its reset value, so the configuration must then be written again.
+
+The memories and the write buffers are clocked only in the cycles that the
+traffic needs, so the block's supply current follows the traffic. The
+workload power in Power below is that of the testbench's sustained workload.
+An idle block draws less, and the step between idle and full traffic has not
+been measured. The top level's grid and decoupling must allow for that step
+at the block's pins.
+
 Credits
 -------
 

@@ -243,6 +243,15 @@ ahead of the register leaves at the slow corner. That gives the read paths
 50 ps and eases the macros' 50 ps hold. At the fast corner the lead shrinks
 to about 27 ps, so the macro inputs need hold cells (see Budgets).
 
+The lead is measured on the final layout with sign-off's parasitics, as the
+mean register clock latency less the mean latency at the 40 memory clock
+pins, and ``make signoff`` holds it to 27 ps at the fast corner and 50 ps at
+the slow one. Release 1.2 reads 38.6 ps and 67.0 ps (15.0 to 60.0 ps and
+33.7 to 99.9 ps over the pins). The flow's estimate after the tree reads
+15.0 ps and 44.9 ps for the same tree, because on the routed layout the
+memory pins see the clock 15 ps earlier at the fast corner and the registers
+9 ps later.
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -556,11 +565,21 @@ The macros have 2,144 data, address and enable inputs (16 x 74, 8 x 42 and
 that is 2,100 to 4,300 cells, counted in the cell budget and placed at the
 channel mouths.
 
-The layouts put in more, and elsewhere. Run 05 has 6,388 hold cells after
-the tree and 6,998 after routing, and their chains end mostly on scan inputs
-(about 1,780) and register data inputs (about 900), where the scan hops and
-the skew between neighbouring registers leave less than the 10 ps margin of
-the tree stage. The count moves by some 1,500 with the placement alone.
+The layouts put in more, and elsewhere. Release 1.2 has 6,010 hold cells
+after routing (6,270 in release 1.1) and 5,860 after the tree. After the
+tree their chains end on scan inputs (796 endpoints, 764 of them on hops
+between clock-tree leaves), register data inputs (1,055 endpoints) and macro
+inputs (104 cells), and 3,124 of the cells stand in chains of two or more.
+Between two leaves, and most of all between two gated branches, the derate
+of the branches below their common point leaves a scan hop or a short data
+path less than the tree stage's 10 ps margin. The flow therefore orders
+every scan chain by leaf clock net after the tree, which took the count
+after the tree from 9,878 to 5,860. Of the data inputs, 225 are the stream
+table's write-buffer slots, which shift into each other from different
+gates. The macro inputs need few cells, since the memory branch leads the
+registers by 38.6 ps at the fast corner on the routed layout. The count is
+held to the 4,300 of the plan in ``make signoff`` and stays a pending item
+while it is over.
 
 Test
 ----

@@ -329,13 +329,14 @@ Random start
 
 ``make sim-random`` plays every testbench run on the RTL in the four-state
 simulator, each from a random two-state start of every register and memory
-word of the block, once for each of the seeds 11, 12 and 13. The RTL's
-assertions hold only after a reset. The region table's check waits for a
-reset that it has seen, and passes. The other units' concurrent assertions
-are disabled by their reset alone, and the simulator fails some of them at
-the first clock edge, before any reset, with seed 13, although their disable
-holds there. ``make sim-random`` therefore fails, and it is not yet part of
-``make signoff``.
+word of the block, once for each of the seeds 11, 12 and 13. A random start
+need not keep the RTL's invariants, so every unit checks them procedurally
+at each clock edge once a reset has been seen, through a simulation-only
+flag that rises at the first edge with the reset asserted. In their earlier
+concurrent form the simulator failed them at the first clock edge with seed
+13, before any reset, although their disable held there. All 36 runs pass,
+and ``make signoff`` runs the target first. A check made false (the record
+queue's count bound) fails every Verilator run at its first breach.
 
 Unknown start
 ~~~~~~~~~~~~~
