@@ -332,14 +332,307 @@ split between clock pins and the rest moves. Their sum fell from 15.03 to
 11.45 mW. The memories' fixed estimate of the configuration (38.40 mW) is now
 more than half of what the memories draw.
 
+Release run 09r
+---------------
+
+``make signoff`` from a clean checkout of commit 1cf3d3b ("RTL: each unit's
+reset-seen flag inside its check block"), with an empty build folder and an
+empty HOME, in ``/var/cache/opuwo_pfe/clean13``. The layout is run 09d's: the
+synthesized netlist and the routed DEF equal 09d's file for file, since the
+RTL changes after 09d touch only simulation-only checks. The random-start
+runs passed (36 of 36), and ``signoff run signoff/opuwo_pfe.toml --record``
+gave SIGNOFF PASS (27 passed; lock, frozen, antenna, rebuilt, levels, faults
+and record not applicable). The project's checks, the keep-out check on the
+final DEF and GDS, and the netlist simulations passed. The ECO rounds then
+made the 1.11 GHz revision, and ``signoff run signoff/opuwo_pfe_1g11.toml
+--record`` gave SIGNOFF PASS (28 passed, frozen among them), followed by its
+figures, targets and netlist simulations: ``make signoff`` ended with exit
+status 0 after 3 h 52 min on 8 threads. The top-level make was held from
+the end of the ECO rounds until the release run below had ended (about
+17 min), so that only one whole sign-off ran at a time. On that build
+``make views`` wrote and checked the views of both revisions, and
+``signoff run signoff/opuwo_pfe.toml --release`` passed (28 passed, record
+among them). The sign-off in that checkout found no lock beside it and
+reported the lock check as not applicable; ``signoff run --only lock`` on the
+same testbench in the project's own checkout passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - figure
+     - 08r, 1.07 GHz
+     - 09r, 1.07 GHz
+     - 08r, 1.11 GHz
+     - 09r, 1.11 GHz
+   * - power at the workload
+     - 198.43 mW
+     - 104.99 mW
+     - 204.15 mW
+     - 106.97 mW
+   * - clock gates; registers and memory clock pins behind them
+     - 120; 4,032 and 0
+     - 200; 7,328 and 40
+     - 120; 4,032 and 0
+     - 200; 7,328 and 40
+   * - standard cells, fill and taps aside; cell area
+     - 91,865; 13,154 um\ :sup:`2`
+     - 87,180; 12,776 um\ :sup:`2`
+     - 91,865; 13,154 um\ :sup:`2`
+     - 87,180; 12,776 um\ :sup:`2`
+   * - hold cells after routing
+     - 6,270
+     - 6,010
+     - 6,270
+     - 6,010
+   * - memory clock lead, FF / SS, final layout with sign-off parasitics
+     - 36.2 / 59.1 ps
+     - 38.6 / 67.0 ps
+     - 36.2 / 59.1 ps
+     - 38.6 / 67.0 ps
+   * - memory clock lead, FF / SS, flow estimate after the tree
+     - 15.9 / 40.1 ps
+     - 15.0 / 44.9 ps
+     - (tree unchanged)
+     - (tree unchanged)
+   * - setup WNS, TNS, func, SS
+     - +26.0 ps, 0
+     - +8.7 ps, 0
+     - +4.4 ps, 0
+     - +0.4 ps, 0
+   * - hold, FF, both modes
+     - +6.2 ps
+     - +5.5 ps
+     - +6.2 ps
+     - +5.5 ps
+   * - endpoints under 34 ps, func, SS
+     - 3
+     - 21
+     -
+     -
+   * - update after repair, overflowing edges at its start
+     - 207
+     - 96
+     -
+     -
+   * - router and deck violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - wire length
+     - 1,054,341 um
+     - 1,045,877 um
+     - 1,054,341 um
+     - 1,045,878 um
+   * - IR drop, VDD / VSS
+     - 2.30% / 1.54%
+     - 2.21% / 1.39%
+     - 2.38% / 1.59%
+     - 2.28% / 1.44%
+   * - SLVT share of the final cells
+     - 19.6%
+     - 20.0%
+     - 19.6%
+     - 20.0%
+
+The lead on the final layout comes from ``flow/block_figures.tcl`` with the
+run's SS and FF parasitics. Release 1.1's figures in that column were
+measured the same way on release 1.1's final database and sign-off
+parasitics (``/var/cache/opuwo_pfe/clean12``), after release. The registers'
+mean latency in that script equals sign-off's own figure (257.8 ps at FF,
+418.3 ps at SS). The new placement moved the update after repair from 207
+overflowing edges to 96, and that update ends at 0, as before. The router's
+forecast ahead of global routing counts 5,473 detailed routing violations in
+972 crowded areas (``doc/images/opuwo_pfe_congestion.png``, redrawn from
+09d's tree database, which equals 09r's), most of them in the band between
+the stream row and the foot of the filter and queue columns (x 120 to 200,
+y 40 to 80), as in runs/05.
+
+Power by group at 1.07 GHz (``build/signoff/full_power.txt``), against
+run 08r's table above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - group
+     - 08r (mW)
+     - 09r (mW)
+     - 09r cells
+   * - memories, the views' Liberty (clock pins and inputs)
+     - 115.52
+     - 28.64
+     - 32
+   * - memories, the configuration's fixed estimate
+     - 38.40
+     - 38.40
+     -
+   * - clock tree buffers and clock gates
+     - 7.82
+     - 5.40
+     - 1,568
+   * - registers, clock pins (estimated) and the rest
+     - 15.03
+     - 11.45
+     - 13,336
+   * - combinational logic
+     - 7.33
+     - 7.34
+     - 55,663
+   * - hold cells
+     - 0.91
+     - 1.01
+     - 6,010
+   * - repair buffers
+     - 8.95
+     - 8.31
+     - 10,603
+   * - leakage, all cells
+     - 4.46
+     - 4.45
+     -
+   * - total
+     - 198.43
+     - 104.99
+     -
+
+By unit at 1.07 GHz (mW, run 09r; clock is the registers' clock pins and the
+unit's gates, and for the row without a unit the tree):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - unit
+     - memories
+     - clock
+     - registers
+     - logic
+     - leakage
+     - total
+   * - ``u_filter``
+     - 18.42
+     - 0.31
+     - 2.57
+     - 1.07
+     - 1.05
+     - 23.42
+   * - ``u_stride``
+     - 16.49
+     - 0.68
+     - 1.68
+     - 1.57
+     - 1.06
+     - 21.48
+   * - ``u_track``
+     - 18.35
+     - 0.32
+     - 0.78
+     - 0.40
+     - 1.04
+     - 20.89
+   * - tree, repair, hold and top logic
+     - 0
+     - 5.22
+     - 0
+     - 10.25
+     - 0.11
+     - 15.58
+   * - ``u_issue``
+     - 13.78
+     - 0.08
+     - 0.40
+     - 0.14
+     - 1.03
+     - 15.43
+   * - ``u_scan``
+     - 0
+     - 0.64
+     - 2.78
+     - 3.16
+     - 0.12
+     - 6.70
+   * - ``u_regs``
+     - 0
+     - 0.12
+     - 0.76
+     - 0.04
+     - 0.01
+     - 0.93
+   * - ``u_region_table``, ``u_desc_in``, ``u_init``
+     - 0
+     - 0.19
+     - 0.32
+     - 0.02
+     - 0.03
+     - 0.56
+
+The three worst setup paths, the worst hold path and the worst clock-gate
+enable at 1.07 GHz are those of run 09d above: +8.7, +11.3 and +17.3 ps from
+the hit port and the filter's epoch register, 5.5 ps of hold on a scan hop
+between two write-buffer slots, and +63.1 ps into a stream table bank's gate
+enable from ``u_desc_in.key[12]`` (read from sign-off's slack table
+``timing/func/SS/sta.tsv``, the lowest slack at an ``ENA`` pin; the next is
+a filter bank's gate at +69.3 ps).
+
+The ECO rounds of ``make eco`` on 09r's routed database, each timed with
+the sign-off parasitics of the database before it (1.11 GHz, func, SS for
+setup and FF for hold):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 12 14 14 12 12
+
+   * - round
+     - setup WNS in / out (ps)
+     - TNS in / out (ps)
+     - hold in / out (ps)
+     - touched in the round / in all
+     - largest move (um)
+     - SLVT share after
+     - equivalence
+   * - frozen
+     - -22.3
+     - -55.7 (6 endpoints)
+     - +5.5
+     -
+     -
+     - 20.0% (17,457)
+     -
+   * - 1 (sizes, threshold swaps)
+     - -22.6 / +0.4
+     - -55.8 / 0
+     - +5.5 / +5.5
+     - 4 / 4
+     - 0
+     - 20.0% (17,460)
+     - EQUIVALENT
+   * - 2 (adds buffers and clones)
+     - +0.1 / +0.4
+     - 0 / 0
+     - +5.5 / +5.5
+     - 0 / 4
+     - 0
+     - 20.0%
+     - EQUIVALENT
+
+The round's own figures (in) are read from the sign-off reports it starts
+from, and the out figures are the sign-off slack run on its result.
+``checks/eco_disturbance.py``: 4 of 87,212 frozen instances touched
+(0.005%), largest move 0 um, grid, macros, pins and the 1,538 clock cells
+unchanged. The keep-out check passed on the revision's DEF and GDS.
+
 Open
 ----
 
-* The 1.11 GHz revision by the ECO rounds on run 09d's database, its power,
-  and the 21 endpoints under 34 ps at 1.07 GHz that those rounds must lift.
-* The SLVT share of run 09d was not measured (``make checks`` was not run on
-  its final netlist), nor were the netlist simulations of its final netlist.
-* The hold cells: the tree stage's margin of 10 ps stacks on the 8 ps of
-  hold uncertainty that sign-off also reads; gates on the slots that the
-  chains cross add derate that the common path does not remove.
-* The memory clock lead (34.1 / 17.1 ps against 50 / 27 ps).
+* The hold cells (6,010 after routing against the plan's 4,300) stay a
+  pending item: scan hops between leaves and the stream table's slots,
+  which shift into each other from different gates, take most of them.
+* The flow's estimate of the memory clock lead after the tree reads 12 ps
+  (FF) and 5 ps (SS) less than the final layout does, so it is not used for
+  the target.
+* The macros' fixed estimate of the configuration (38.40 mW) is more than a
+  third of the block's power and does not follow the activity.
+* The release bars (``signoff run --release``) of the 1.11 GHz revision were
+  not run on 09r's build (``/var/cache/opuwo_pfe/clean13``).

@@ -209,3 +209,12 @@ estimate.
      -
      -
      - 5,832 hold cells after the tree
+   * - 09r
+     - release 1.2: clean make signoff of commit 1cf3d3b, both revisions
+     - GDS, SIGNOFF PASS at 1.07 GHz (104.99 mW) and at 1.11 GHz (106.97 mW)
+     - +8.7 (+0.4 at 1.11 GHz)
+     - 0
+     - +5.5
+     - 96 in the update after repair, 0 at its end
+     - 0 router, 0 deck
+     - 12,776 (87,180 cells, 6,010 hold cells)

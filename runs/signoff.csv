@@ -3,34 +3,35 @@ opuwo_pfe,bench_desc_latency_cycles,10
 opuwo_pfe,bench_desc_per_cycle,1
 opuwo_pfe,bench_fill_latency_cycles,8
 opuwo_pfe,bench_fill_lines_per_cycle,1
-opuwo_pfe,cell_area_um2,13153.6
+opuwo_pfe,cell_area_um2,12775.9
 opuwo_pfe,core_area_um2,41667.5
 opuwo_pfe,die_area_um2,43464.7
 opuwo_pfe,excepted_endpoints,4828
 opuwo_pfe,exceptions,12
-opuwo_pfe,hold_slack_ns,0.006178
+opuwo_pfe,hold_slack_ns,0.005546
 opuwo_pfe,max_delays_ns,0.9
 opuwo_pfe,period_ns,0.9346
-opuwo_pfe,power_mw,198.43
-opuwo_pfe,setup_slack_ns,0.026042
-opuwo_pfe,synth_cells,69917
-opuwo_pfe,timed_endpoints,57942
-opuwo_pfe,wire_length_um,1.05434e+06
+opuwo_pfe,power_mw,104.995
+opuwo_pfe,setup_slack_ns,0.00869
+opuwo_pfe,synth_cells,68091
+opuwo_pfe,timed_endpoints,58102
+opuwo_pfe,wire_length_um,1.04588e+06
 opuwo_pfe_1g11,bench_desc_latency_cycles,10
 opuwo_pfe_1g11,bench_desc_per_cycle,1
 opuwo_pfe_1g11,bench_fill_latency_cycles,8
 opuwo_pfe_1g11,bench_fill_lines_per_cycle,1
-opuwo_pfe_1g11,cell_area_um2,13153.8
+opuwo_pfe_1g11,cell_area_um2,12775.8
 opuwo_pfe_1g11,core_area_um2,41667.5
 opuwo_pfe_1g11,die_area_um2,43464.7
 opuwo_pfe_1g11,eco_cells_touched,4
+opuwo_pfe_1g11,eco_touched_fraction,4.58652e-05
 opuwo_pfe_1g11,excepted_endpoints,4828
 opuwo_pfe_1g11,exceptions,12
-opuwo_pfe_1g11,hold_slack_ns,0.006178
+opuwo_pfe_1g11,hold_slack_ns,0.005546
 opuwo_pfe_1g11,max_delays_ns,0.9
 opuwo_pfe_1g11,period_ns,0.9009
-opuwo_pfe_1g11,power_mw,204.15
-opuwo_pfe_1g11,setup_slack_ns,0.004398
-opuwo_pfe_1g11,synth_cells,69917
-opuwo_pfe_1g11,timed_endpoints,57942
-opuwo_pfe_1g11,wire_length_um,1.05434e+06
+opuwo_pfe_1g11,power_mw,106.972
+opuwo_pfe_1g11,setup_slack_ns,0.000418
+opuwo_pfe_1g11,synth_cells,68091
+opuwo_pfe_1g11,timed_endpoints,58102
+opuwo_pfe_1g11,wire_length_um,1.04588e+06
