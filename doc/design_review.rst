@@ -174,8 +174,8 @@ Clock gating
 The clock gating of the memories and of the write buffers (Opuwo-PFE
 specification, Clock gating) was reviewed as a plan by a reader who had no
 part in it and read only the interface specification and the plan. The plan
-was corrected where the table says so before the RTL changed. Items whose
-cover is a layout run are open until that run has been made and read.
+was corrected where the table says so before the RTL changed. The layout
+covers were read on run 09r, the release 1.2 sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -202,22 +202,25 @@ cover is a layout run are open until that run has been made and read.
      - high
      - The enables' paths are timed at the slow corner with the setup
        uncertainty in the flow and at sign-off, as every clock gate's.
-     - the sign-off timing check of both revisions (open)
+     - the sign-off timing check of both revisions (run 09r); the worst
+       gate enable is a stream table bank's, from the stream hash
    * - G3
      - The ECO rounds may not touch cells on clock nets, so an enable's
        slack can only be mended in its logic.
      - medium
      - The 1.07 GHz flow closes the gates' enables with the 34 ps margin
        of the faster revision, as every other path.
-     - the ECO rounds' disturbance check and the 1.11 GHz sign-off (open)
+     - the ECO rounds' disturbance check and the 1.11 GHz sign-off
+       (run 09r)
    * - G4
      - A gate in the memory branch changes its delay differently at each
        corner and may lose the lead over the registers.
      - medium
      - The gate takes the tap buffer's place, and the flow picks each
        branch's tap from the measured delays at both corners.
-     - the flow's report of the lead at both corners, the hold cells at the
-       macro inputs (open)
+     - the lead at both corners on the final layout, held to the plan in
+       ``make signoff`` (38.6 ps at FF and 67.0 ps at SS, run 09r); 104 hold
+       cells at the macro inputs after the tree (run 09d)
    * - G5
      - In capture the gates follow their enables, and capture is not a
        sign-off mode.
@@ -258,7 +261,8 @@ cover is a layout run are open until that run has been made and read.
        registers already need hold cells.
      - medium
      - Hold cells are counted after the tree and after routing, by endpoint.
-     - the run record's hold-cell count (open)
+     - the hold cells after routing, held to 4,300 in ``make signoff``:
+       6,010 in run 09r, over the plan and listed as pending
    * - G11
      - The plan does not say how the three clocks are related or how the
        test enables are constrained.
@@ -271,5 +275,5 @@ cover is a layout run are open until that run has been made and read.
        registers to hold, that memories are undefined after scan, or that
        the supply current now follows the traffic.
      - low
-     - Not yet in the integration rules.
-     - open
+     - The integration notes give all three.
+     - Opuwo-PFE integration notes, Test and clock gating

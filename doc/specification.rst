@@ -255,8 +255,8 @@ memory pins see the clock 15 ps earlier at the fast corner and the registers
 Clock gating
 ~~~~~~~~~~~~
 
-At the testbench's workload the block draws 198.4 mW at 1.07 GHz, and most
-of it is clock (run 09). Each macro's view charges its clock pin 1.35 pJ on
+At the testbench's workload the block drew 198.4 mW at 1.07 GHz in release
+1.1, and most of it was clock (run 09). Each macro's view charges its clock pin 1.35 pJ on
 each edge, with or without an access, which is 2.88 mW a pin at 1.07 GHz and
 115 mW for the 40 pins. The registers' clock pins and the tree draw another
 20 mW. The clock is therefore gated wherever a group of registers or a macro
@@ -324,6 +324,12 @@ reads a bank for a lookup or a record, and a lane queue reads only when its
 lane wins the arbiter. No macro is enabled in a cycle whose traffic does not
 need it, but one hot stream reads its stream table bank in every cycle, and a
 line full of pointers reads every filter bank.
+
+With the gates the block draws 105.0 mW at the workload at 1.07 GHz (run
+09r). The memories' views charge 28.6 mW of it, against 115.5 mW without
+the gates, and the configuration's fixed estimate for the macros stays at
+38.4 mW, since it does not follow the activity. The 200 gates clock 7,328
+registers and the 40 memory clock pins.
 
 Floorplan
 ---------
