@@ -352,9 +352,33 @@ the end of the ECO rounds until the release run below had ended (about
 17 min), so that only one whole sign-off ran at a time. On that build
 ``make views`` wrote and checked the views of both revisions, and
 ``signoff run signoff/opuwo_pfe.toml --release`` passed (28 passed, record
-among them). The sign-off in that checkout found no lock beside it and
-reported the lock check as not applicable; ``signoff run --only lock`` on the
-same testbench in the project's own checkout passed.
+among them), and then ``signoff run signoff/opuwo_pfe_1g11.toml --release``
+with an empty HOME passed (29 passed, frozen and record among them; about
+59 min on 8 threads). Release 1.2 is declared on this run. The sign-off in
+that checkout found no lock beside it and reported the lock check as not
+applicable; ``signoff run --only lock`` on the same testbench in the
+project's own checkout passed (again after the release run).
+
+Excerpt of the two release runs' summaries (09r, each run's last lines; the
+bench check ran the testbench's cases, ``test_clock`` among them):
+
+.. code-block:: text
+
+   signoff 1.6d: opuwo_pfe (block, asap7)
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS opuwo_pfe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+   signoff 1.6d: opuwo_pfe_1g11 (block, asap7)
+   PASS  frozen       6 of 6 items passed, 538 s
+   PASS  bench        17 of 17 items passed, 576 s
+   PASS  slack        36 of 36 items passed, 611 s
+   PASS  power        5 of 5 items passed, 1630 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   figures: ... power_mw=106.97 period_ns=0.9009 setup_slack_ns=0.000418
+            hold_slack_ns=0.005546 ... eco_cells_touched=4 eco_touched_fraction=4.5865e-05
+   SIGNOFF PASS opuwo_pfe_1g11: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
@@ -634,5 +658,3 @@ Open
   the target.
 * The macros' fixed estimate of the configuration (38.40 mW) is more than a
   third of the block's power and does not follow the activity.
-* The release bars (``signoff run --release``) of the 1.11 GHz revision were
-  not run on 09r's build (``/var/cache/opuwo_pfe/clean13``).

@@ -211,7 +211,7 @@ estimate.
      - 5,832 hold cells after the tree
    * - 09r
      - release 1.2: clean make signoff of commit 1cf3d3b, both revisions
-     - GDS, SIGNOFF PASS at 1.07 GHz (104.99 mW) and at 1.11 GHz (106.97 mW)
+     - GDS, SIGNOFF PASS at 1.07 GHz (104.99 mW) and at 1.11 GHz (106.97 mW); release bars pass on both
      - +8.7 (+0.4 at 1.11 GHz)
      - 0
      - +5.5
