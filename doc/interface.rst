@@ -13,6 +13,15 @@ This document gives everything that is seen at the ports and registers, down to
 the cycle, so that the block can be verified from it and from the reference
 model that follows it.
 
+Revisions
+---------
+
+Each of the block's two clock revisions, 1.07 GHz and 1.11 GHz, comes as
+revision A and revision B. Revision B adds one register bit,
+``CTRL.degree_hold``, and is made from revision A's layout by a change in the
+metal and via layers alone. Everything else in this document holds for both;
+where the two differ, the text names the revision.
+
 Conventions
 -----------
 
@@ -415,6 +424,15 @@ At the end of every cycle the table changes in this order:
 
 A stream with no further descriptors keeps its entry until it is pushed out.
 
+In revision B, step 2 takes no adjustment in a cycle that starts with
+``CTRL.degree_hold`` at 1. The tracker's lookup and record results of that
+cycle still count in ``TRACK_USEFUL`` and ``TRACK_UNUSED``, and the tracker
+writes its entries as before, but no entry is added to, made or pushed out, so
+``DEGREE_ADJ_DROP`` does not count either. Entries already in the table stay,
+and descriptors take them in step 1 as before. Host software sets the bit while
+it counts useful and unused prefetches per stream with every stream's degree
+held, and clears it to let the degrees follow the tracker again.
+
 Content scanning
 ----------------
 
@@ -598,7 +616,9 @@ value at a core reset.
    * - 0x000
      - ``CTRL``
      - RW
-     - bit 0 ``stride_en``, bit 1 ``pointer_en``, bit 2 ``issue_en``
+     - bit 0 ``stride_en``, bit 1 ``pointer_en``, bit 2 ``issue_en``,
+       bit 3 ``degree_hold`` (revision B only; revision A reads 0 and ignores
+       the write)
      - 0x7
    * - 0x004
      - ``MAX_DEGREE``
@@ -659,8 +679,10 @@ value at a core reset.
 
 A write to ``CTRL`` or ``MAX_DEGREE`` reaches the transfers already in the
 pipeline in different cycles: ``pointer_en`` is sampled in a line's cycle 1,
-``stride_en`` and ``MAX_DEGREE`` in a descriptor's cycle 3 and ``issue_en``
-in stage R. Software that needs an exact boundary changes them while no
+``stride_en`` and ``MAX_DEGREE`` in a descriptor's cycle 3, ``issue_en``
+in stage R, and ``degree_hold`` (revision B) in the tracker's cycle after a
+lookup or record read, whose adjustments go to the pending degree table at its
+end. Software that needs an exact boundary changes them while no
 transfer is in flight.
 
 Region registers exist for *r* from 0 to ``NUM_REGIONS - 1``. The base and
