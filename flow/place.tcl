@@ -12,6 +12,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -timing_driven -routability_driven -density $place_density
 source $flow_dir/scan_stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+source $flow_dir/spares.tcl
 
 # every register clock gate at the centre of its registers, which the tree below it then reaches
 # with the least wire; the memories' gates move to their branches with the tree
@@ -35,15 +36,24 @@ foreach inst [[ord::get_db_block] getInsts] {
 buffer_ports
 
 # Timing repair takes out buffers that it finds of no use, port buffers too, so each port buffer
-# and the net from its port are kept as they are through every later repair.
+# and the net from its port are kept as they are through every later repair. Timing-driven
+# placement leaves some of them beside their loads, up to 200 um from the port, where no repair
+# can mend the port net's slew: those go back to their port, and repair buffers the net beyond.
+set core [[ord::get_db_block] getCoreArea]
 foreach port [[ord::get_db_block] getBTerms] {
     set net [$port getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set loads [$net getITerms]
     if {[llength $loads] != 1} continue
     set buffer [[lindex $loads 0] getInst]
-    if {[string match BUF* [[$buffer getMaster] getName]]} {
-        set_dont_touch [list [$buffer getName] [$net getName]]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set_dont_touch [list [$buffer getName] [$net getName]]
+    set pin [$port getBBox]
+    set pin_x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set pin_y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    if {abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y) > [ord::microns_to_dbu $port_buffer_reach]} {
+        $buffer setLocation $pin_x $pin_y
     }
 }
 estimate_parasitics -placement

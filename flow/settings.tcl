@@ -48,6 +48,30 @@ set mgmt_chain 15
 # placement
 set place_density 0.70
 set setup_margin 34.0
+# farthest that a port buffer may stand from its port after global placement
+set port_buffer_reach 20.0
+
+# spare cells, a group: cell, name, count
+set spare_cells {
+    SDFHx1_ASAP7_75t_L sdfh 1
+    AO22x1_ASAP7_75t_L ao22 1
+    NAND2x1_ASAP7_75t_L nand2 2
+    TIELOx1_ASAP7_75t_L tielo 1
+    NOR2x1_ASAP7_75t_L nor2 2
+    AO21x1_ASAP7_75t_L ao21 1
+    OA21x2_ASAP7_75t_L oa21 1
+    INVx1_ASAP7_75t_L inv 2
+    BUFx2_ASAP7_75t_L buf 1
+}
+# A group is 85 sites (1.24 um2). Groups stand on a square grid over the rows, and on a second grid
+# half a pitch off the first in tiles whose cell area is at least half control logic, which gives those
+# tiles twice the groups. A pitch of 48 rows (12.96 um) gives about 155 groups, 1.5% of the cell area
+# after routing (12,800 um2), and leaves no cell more than about 9 um from a group.
+set spare_pitch 12.96
+set spare_dense_share 0.5
+set spare_dense_units {u_regs u_track u_stride u_issue}
+# the stride buffer's slots and the bank wrappers are data paths
+set spare_data_units {u_stride.gen_bank}
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
