@@ -16,7 +16,7 @@ FLOW_SDC := constraints/flow.sdc
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: ci keepout-check-cases targets-check-cases synth floorplan place cts route final signoff ci-flow flow-check-cases picture routed-picture corner-picture congestion-picture release equivalence checks check-cases eco-check-cases clean FORCE
+.PHONY: spares-check-cases spares-picture signoff-lane-1g07 signoff-lane-1g11 release-lane-1g07 release-lane-1g11 ci keepout-check-cases targets-check-cases synth floorplan place cts route final signoff ci-flow flow-check-cases picture routed-picture corner-picture congestion-picture release equivalence checks check-cases eco-check-cases clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -32,7 +32,7 @@ SYNTH_INPUTS := $(FILE_LIST) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
 FLOORPLAN_INPUTS := $(BUILD)/synth/$(DESIGN).v $(FLOW_SDC) flow/settings.tcl flow/libraries.tcl flow/floorplan.tcl \
 	flow/macros.tcl flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl flow/regions.tcl
 PLACE_INPUTS := $(BUILD)/floorplan.odb $(FLOW_SDC) flow/settings.tcl flow/libraries.tcl flow/place.tcl \
-	flow/scan_stitch.tcl flow/report.tcl
+	flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl
 CTS_INPUTS := $(BUILD)/placed.odb $(FLOW_SDC) flow/settings.tcl flow/libraries.tcl flow/cts.tcl flow/memory_clock.tcl \
 	flow/clock_latency.tcl flow/scan_reorder.tcl flow/clock_report.tcl
 ROUTE_INPUTS := $(BUILD)/cts.odb $(FLOW_SDC) flow/settings.tcl flow/libraries.tcl flow/route.tcl $(ROUTE_HOOKS)
@@ -107,28 +107,48 @@ block_figures = BLOCK_DB=$(2) PARASITICS=$(1)/parasitics FLOW_SDC=$(FLOW_SDC) FI
 		|| { cat $(1)_targets.txt; false; }; \
 	cat $(1)_targets.txt
 
-# whole sign-off on the routed layout, then the project's own checks and the netlist benches on the final netlist
-# The 1.11 GHz revision follows from the ECO rounds on the signed-off 1.07 GHz database.
+# whole sign-off of one level: the run, its paths and power, the block figures against the targets,
+# and the netlist benches on its final netlist; level name, configuration, final folder, targets
+signoff_level = signoff run $(2) -j $(SIGNOFF_THREADS) --record --out build/signoff/$(1); \
+	set -o pipefail; python3 flow/path_excerpt.py build/signoff/$(1)/timing | tee build/signoff/$(1)_paths.txt; \
+	python3 flow/power_breakdown.py build/signoff/$(1) --config $(2) | tee build/signoff/$(1)_power.txt; \
+	$(call block_figures,build/signoff/$(1),$(3)/$(DESIGN).odb,$(4)); \
+	$(MAKE) --no-print-directory sim-scan sim-xcheck GATE_NETLIST=$(3)/$(DESIGN).v SIM_DIR=build/bench_$(1)
+
+# Four levels: revision A of the 1.07 GHz revision from the flow, the 1.11 GHz revision by the
+# timing ECO rounds on it, and revision B of each by the metal fix. Two lanes of sign-off runs go
+# side by side at pinned thread counts, each lane in the order of its inputs.
+SIGNOFF_THREADS := 4
+
 signoff: $(BUILD)/final/$(DESIGN).gds
 	$(MAKE) sim-random
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out build/signoff/full
-	set -o pipefail; python3 flow/path_excerpt.py build/signoff/full/timing | tee build/signoff/full_paths.txt
-	set -o pipefail; python3 flow/power_breakdown.py build/signoff/full --config signoff/$(DESIGN).toml | tee build/signoff/full_power.txt
-	$(call block_figures,build/signoff/full,$(BUILD)/final/$(DESIGN).odb,$(BLOCK_TARGETS) $(CELL_TARGET))
 	$(MAKE) checks
 	python3 checks/keepout.py --def $(BUILD)/final/$(DESIGN).def --gds $(BUILD)/final/$(DESIGN).gds
-	$(MAKE) sim-scan sim-xcheck GATE_NETLIST=$(BUILD)/final/$(DESIGN).v
-	$(MAKE) eco eco-checks
-	signoff run $(ECO_SIGNOFF) -j $(THREADS) --record --out build/signoff/full_1g11
-	set -o pipefail; python3 flow/path_excerpt.py build/signoff/full_1g11/timing | tee build/signoff/full_1g11_paths.txt
-	set -o pipefail; python3 flow/power_breakdown.py build/signoff/full_1g11 --config $(ECO_SIGNOFF) | tee build/signoff/full_1g11_power.txt
-	$(call block_figures,build/signoff/full_1g11,$(ECO_BUILD)/final/$(DESIGN).odb,$(BLOCK_TARGETS))
-	$(MAKE) sim-scan sim-xcheck GATE_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v
+	$(MAKE) revision-b-model $(B_SYNTH)
+	$(MAKE) -j 2 signoff-lane-1g07 signoff-lane-1g11
 
-# the release bars on both revisions, against the figures that make signoff recorded
+signoff-lane-1g07: $(BUILD)/final/$(DESIGN).gds
+	$(call signoff_level,full,signoff/$(DESIGN).toml,$(BUILD)/final,$(BLOCK_TARGETS) $(CELL_TARGET))
+	$(MAKE) build/$(DESIGN)_b/final/$(DESIGN).gds
+	$(call signoff_level,full_b,signoff/$(DESIGN)_b.toml,build/$(DESIGN)_b/final,$(BLOCK_TARGETS) $(CELL_TARGET))
+
+signoff-lane-1g11: $(BUILD)/final/$(DESIGN).gds
+	$(MAKE) eco eco-checks
+	$(call signoff_level,full_1g11,$(ECO_SIGNOFF),$(ECO_BUILD)/final,$(BLOCK_TARGETS))
+	$(MAKE) build/$(DESIGN)_1g11_b/final/$(DESIGN).gds
+	$(call signoff_level,full_1g11_b,signoff/$(DESIGN)_1g11_b.toml,build/$(DESIGN)_1g11_b/final,$(BLOCK_TARGETS))
+
+# the release bars on all four levels, against the figures that make signoff recorded
 release:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --release --out build/signoff/release
-	signoff run $(ECO_SIGNOFF) -j $(THREADS) --release --out build/signoff/release_1g11
+	$(MAKE) -j 2 release-lane-1g07 release-lane-1g11
+
+release-lane-1g07:
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --release --out build/signoff/release
+	signoff run signoff/$(DESIGN)_b.toml -j $(SIGNOFF_THREADS) --release --out build/signoff/release_b
+
+release-lane-1g11:
+	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_THREADS) --release --out build/signoff/release_1g11
+	signoff run signoff/$(DESIGN)_1g11_b.toml -j $(SIGNOFF_THREADS) --release --out build/signoff/release_1g11_b
 
 # the flow at full size through detailed routing, as CI runs it
 ci-flow: flow-check-cases $(BUILD)/routed.odb
@@ -137,6 +157,7 @@ ci-flow: flow-check-cases $(BUILD)/routed.odb
 	python3 checks/flow_results.py --def $(BUILD)/routed.def --drc $(BUILD)/route_drc.rpt \
 		--results $(BUILD)/flow_checks.txt --pending signoff/pending --clock-ports $(CLOCK_PORTS)
 	python3 checks/keepout.py --def $(BUILD)/routed.def
+	python3 checks/spares.py $(BUILD)/routed.def --frozen $(BUILD)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff/early
 	$(MAKE) checks
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/routed.v
@@ -173,6 +194,7 @@ checks: $(BUILD)/placed.odb
 	python3 checks/channel_density.py $(BUILD)/placed.def
 	python3 checks/vt_utilization.py $(BUILD)/placed.def
 	python3 checks/keepout.py --def $(BUILD)/placed.def
+	python3 checks/spares.py $(BUILD)/placed.def
 
 CHECK_CASES := \
 	floorplan_targets:keepout_cell:lies.in.the.keep-out \
@@ -308,6 +330,38 @@ targets-check-cases:
 			echo "block_targets did not fail on $$figures with $$pending as expected"; exit 1; fi; \
 	done; echo "block_targets passed the clean and the listed case and failed on every bad one"
 
+# the spare-cell check on groups cut from a placed layout, each bad in one way
+SPARE_CASES := tests/cases/spares
+SPARE_CHECK_CASES := \
+	moved:--frozen=$(SPARE_CASES)/clean.def:spare_g001_nand2_0.moved \
+	resized::spare_g000_nand2_1.is.NAND2x2 \
+	untied::spare_g000_ao22_0/B2.is.on.no.net \
+	driven::spare_g001_nor2_1/Y.drives \
+	incomplete::group.spare_g001.lacks.spare_g001_inv_1 \
+	unfixed::spare_g000_buf_0.is.PLACED
+
+spares-check-cases:
+	@mkdir -p $(BUILD)/spare_cases
+	@python3 checks/spares.py $(SPARE_CASES)/clean.def --groups 2 > $(BUILD)/spare_cases/clean.out 2>&1 \
+		|| { cat $(BUILD)/spare_cases/clean.out; echo "spares failed on the clean case"; exit 1; }
+	@python3 checks/spares.py $(SPARE_CASES)/driven.def --groups 2 --used spare_g001_nor2_1 \
+		> $(BUILD)/spare_cases/used.out 2>&1 \
+		|| { cat $(BUILD)/spare_cases/used.out; echo "spares failed on the case with a used spare"; exit 1; }
+	@for case in $(SPARE_CHECK_CASES); do \
+		IFS=: read layout option reason <<< "$$case"; \
+		out=$(BUILD)/spare_cases/$$layout.out; \
+		python3 checks/spares.py $(SPARE_CASES)/$$layout.def --groups 2 $$option > $$out 2>&1; status=$$?; \
+		grep '^FAIL' $$out; \
+		if [ $$status -ne 1 ] || [ $$(grep -c '^FAIL' $$out) -ne 1 ] || ! grep -q "^FAIL: .*$$reason" $$out; then \
+			echo "spares did not fail on $$layout as expected"; exit 1; fi; \
+	done; echo "spares passed the clean case and the used spare, and failed on every bad one"
+
+# the spare groups over a final layout; USED names the spares that a fix took
+SPARES_LAYOUT ?= $(BUILD)/final/$(DESIGN).def
+spares-picture:
+	klayout -zz -rd def_path=$(SPARES_LAYOUT) -rd png_path=doc/images/$(DESIGN)_spares.png -rd used="$(USED)" \
+		-r flow/spares_picture.py
+
 clean:
 	rm -rf $(BUILD)
 
@@ -319,9 +373,10 @@ ci:
 	python3 tests/gen_cases.py --out $(CASE_CHECK_DIR)
 	for case in $$(ls $(CASE_CHECK_DIR)); do diff -r -q tests/cases/$$case $(CASE_CHECK_DIR)/$$case || exit 1; done
 	signoff run signoff/$(DESIGN).toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/function
-	$(MAKE) check-cases eco-check-cases views-check-cases keepout-check-cases targets-check-cases
+	$(MAKE) check-cases eco-check-cases views-check-cases keepout-check-cases targets-check-cases spares-check-cases
 	$(MAKE) ci-flow
 
-# the 1.11 GHz revision and the hand-off views of both
+# the 1.11 GHz revision, revision B of both, and the hand-off views of all four
 include eco/eco.mk
+include eco/revision_b.mk
 include flow/views.mk

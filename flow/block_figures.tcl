@@ -12,13 +12,21 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(PARASITICS)/SS.spef
 read_spef -corner fast $::env(PARASITICS)/FF.spef
 
-# cells, fill and taps aside
+# cells, fill and taps aside, and the spare cells counted apart
 set standard_cells 0
+set spare_cells 0
+set spare_area 0.0
 set hold_cells 0
 set clock_gates {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|TAPCELL)} $master]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_cells
+        set spare_area [expr {$spare_area + [ord::dbu_to_microns [[$inst getMaster] getWidth]] \
+            * [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
+        continue
+    }
     incr standard_cells
     if {[string match hold* [$inst getName]]} {
         incr hold_cells
@@ -65,6 +73,8 @@ foreach gate $clock_gates {
 
 set figures [open $::env(FIGURES) w]
 puts $figures "standard_cells $standard_cells"
+puts $figures "spare_cells $spare_cells"
+puts $figures [format "spare_area_um2 %.2f" $spare_area]
 puts $figures "hold_cells $hold_cells"
 puts $figures "clock_gates [llength $clock_gates]"
 puts $figures "gated_registers $gated_registers"

@@ -5,13 +5,19 @@ VIEW_MODES := func shift
 # revisions: 1.07 GHz from the routed database, 1.11 GHz from the last ECO round at the faster period
 ECO_BUILD ?= build/$(DESIGN)_1g11
 ECO_SDC ?= $(ECO_BUILD)/func.sdc
-VIEW_REVISIONS := 1g07 1g11
+VIEW_REVISIONS := 1g07 1g11 1g07b 1g11b
 FINAL_DIR_1g07 ?= $(BUILD)/final
 VIEWS_DIR_1g07 ?= $(BUILD)/views
 VIEWS_FUNC_SDC_1g07 ?= $(FUNC_SDC)
 FINAL_DIR_1g11 ?= $(ECO_BUILD)/final
 VIEWS_DIR_1g11 ?= $(ECO_BUILD)/views
 VIEWS_FUNC_SDC_1g11 ?= $(ECO_SDC)
+FINAL_DIR_1g07b ?= build/$(DESIGN)_b/final
+VIEWS_DIR_1g07b ?= build/$(DESIGN)_b/views
+VIEWS_FUNC_SDC_1g07b ?= $(FUNC_SDC)
+FINAL_DIR_1g11b ?= build/$(DESIGN)_1g11_b/final
+VIEWS_DIR_1g11b ?= build/$(DESIGN)_1g11_b/views
+VIEWS_FUNC_SDC_1g11b ?= $(ECO_SDC)
 
 # ports that have no arc in the functional mode: held by case analysis, or stopped at the clock muxes
 VIEWS_NO_ARCS := scan_clk,scan_en,test_mode
