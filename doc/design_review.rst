@@ -277,3 +277,107 @@ covers were read on run 09r, the release 1.2 sign-off.
      - low
      - The integration notes give all three.
      - Opuwo-PFE integration notes, Test and clock gating
+
+Spare cells and revision B
+--------------------------
+
+The spare-cell plan and the revision B change (Opuwo-PFE specification, Spare
+cells and Revision B, and the interface specification, Registers) were
+reviewed by a reader who had no part in them, before the fix was made on a
+layout. The reader had the plan, the interface text and the RTL patch, and no
+scripts or runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - Random register states almost never make the ``CTRL`` write enable
+       or the address decode 1, so a constant net, even a spare's tie net,
+       would match them.
+     - high
+     - The states lean towards the register port's access and address 0,
+       each function must take both values in at least 8 of the 2,048
+       states or the fix stops, and spare nets are never taken.
+     - the fix's plan report and the ``equiv`` check of both revision B
+       levels
+   * - V2
+     - Scan patterns of revision A expect captures that the new register,
+       off the chains, changes on revision B.
+     - high
+     - The block ships no ATPG patterns; the integration notes say that
+       revision B's patterns must model the new register as a non-scan cell.
+     - Opuwo-PFE integration notes, Revision B; the scan shift simulation
+       of each revision B
+   * - V3
+     - The gates in front of the degree table's adjustment registers and
+       the new register's long output net may break setup or the slew limit,
+       and revision B can add no buffer.
+     - medium
+     - Each revision B is timed and checked at both corners like its base;
+       the groups keep a spare buffer for a repeater.
+     - the ``slack`` and ``electrical`` checks of both revision B levels
+   * - V4
+     - The read path from the new register to read data bit 3 is two gates
+       between two clock leaves and may miss hold.
+     - medium
+     - As V3, with the group's buffer held for a delay.
+     - the fast-corner hold of both revision B levels
+   * - V5
+     - The fix takes nine cells, not eight, from two groups, and assumes the
+       registers it feeds store their bits true.
+     - medium
+     - The plan counts nine cells from three groups; the polarity is taken
+       from the netlist's own functions and proved.
+     - the fix's simulation of the patched functions, and ``equiv``
+   * - V6
+     - The new register has a spare's name, so pairing by name fails.
+     - medium
+     - Sign-off's equivalence pairs renamed registers; the unused spare
+       flip-flops drive nothing.
+     - ``equiv`` of both revision B levels
+   * - V7
+     - Write data bit 3 crosses from the management clock to the new
+       register, perhaps outside the crossing's constraints.
+     - medium
+     - The constraints bound every path between the two clocks by clock,
+       and the crossing entry names the source registers, which now include
+       this path.
+     - the ``crossings`` and ``exceptions`` checks of both revision B levels
+   * - V8
+     - The largest distance from a cell to a group equals an undisturbed
+       grid's and may be measured to grid points.
+     - medium
+     - The check measures from each group's centre in the DEF to each
+       cell's centre.
+     - ``checks/spares.py`` on the placed and routed layouts
+   * - V9
+     - Nothing shows that the timing ECO rounds leave the spares alone, and
+       the spares add to the ECO's instance count.
+     - medium
+     - The spare check runs on the 1.11 GHz revision against the frozen
+       layout; spares count as instances in the 4% budget and as cells in
+       the SLVT share.
+     - ``make eco-checks``
+   * - V10
+     - The bit does not hold degrees while pending sums remain, the
+       counters are not per stream, and software cannot tell the revisions
+       apart.
+     - low
+     - The interface text says that pending sums still merge and gives the
+       write-and-read-back probe.
+     - the testbench's ``degree_hold`` checks in the tracker run of
+       revision B
+   * - V11
+     - Tied spare flip-flops may be reported as unclocked, and the added
+       clock sink may fail a frozen clock tree.
+     - low
+     - Revision B freezes base layers, ports, pins, pin order and outline,
+       not the clock tree.
+     - the ``clocks``, ``constrained`` and ``frozen`` checks of all four
+       levels

@@ -429,9 +429,11 @@ In revision B, step 2 takes no adjustment in a cycle that starts with
 cycle still count in ``TRACK_USEFUL`` and ``TRACK_UNUSED``, and the tracker
 writes its entries as before, but no entry is added to, made or pushed out, so
 ``DEGREE_ADJ_DROP`` does not count either. Entries already in the table stay,
-and descriptors take them in step 1 as before. Host software sets the bit while
-it counts useful and unused prefetches per stream with every stream's degree
-held, and clears it to let the degrees follow the tracker again.
+and descriptors take them in step 1 as before, so a stream's degree can still
+change by the sum that was pending when the bit was set. Host software sets
+the bit while it measures prefetch usefulness, and clears it to let the
+degrees follow the tracker again. Software tells revision B from revision A by
+writing the bit, with bits 2 to 0 as they were, and reading it back.
 
 Content scanning
 ----------------

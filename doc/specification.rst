@@ -434,6 +434,152 @@ single stack of V2 to V4 carries the current of that stretch of row. At
 10.8 um the pocket between the tracker row and the first filter column
 dropped 4.46% (run 04); at 5.4 um the worst tile drops 1.86% (run 05).
 
+Spare cells
+-----------
+
+The rows carry groups of spare cells, so that a fix found after the base
+layers have gone to masks can be made in the metal and via layers alone. A
+group is 12 cells side by side in one row, 85 sites (4.59 x 0.27 um,
+1.24 um\ :sup:`2`). Every input of every cell is tied low by the group's own
+tie cell, and every output is left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - use in a fix
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - a register, the block's scan flip-flop (output ``QN`` only)
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - a 2-to-1 multiplexer, with an inverter on its select, since the kit
+       has no multiplexer cell
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - gates and enables
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - gates and enables
+   * - ``AO21x1_ASAP7_75t_L``
+     - 1
+     - an AND-OR term, such as a set term of a register
+   * - ``OA21x2_ASAP7_75t_L``
+     - 1
+     - an OR-AND term, such as a clear term of a register
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - inversions, the multiplexer's select
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - a buffer, or a delay on a short hold path
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - the group's tie, and a constant 0 for a fix
+
+Every cell is LVT, the flavour of most of the block, and every one is already
+used in the block. A threshold swap changes the implant masks, which belong to
+the base, so a fix takes the spares as they are. The tie stands near the
+middle of the group, and the group's tie net spans less than 4.6 um.
+
+The instances are named ``spare_g<NNN>_<function>_<k>`` (``spare_g017_nand2_1``,
+``spare_g017_sdfh_0``), the tie ``spare_g<NNN>_tielo`` and its net
+``spare_g<NNN>_tie0``. Groups are numbered over the grid points from south to
+north and, within a line of points, from west to east.
+
+Number and places
+~~~~~~~~~~~~~~~~~
+
+The spares take about 1.5% of the standard-cell area, 192 um\ :sup:`2` of
+the 12,800 um\ :sup:`2` after routing, which is about 155 groups. Their
+places come from two grids of points over the core, at a pitch of 12.96 um
+(48 rows) in the flow's settings:
+
+* the first grid covers the whole core;
+* the second is the first moved half a pitch in x and y, and is used only in
+  the tiles (one pitch square around each of its points) where at least half
+  of the cell area after global placement belongs to the control logic of the
+  register port (``u_regs``), the tracker (``u_track``), the stride unit
+  (``u_stride``, without its bank wrappers and write-buffer slots under
+  ``u_stride.gen_bank``) and the arbiter (``u_issue``).
+
+The control logic holds the registers' fields, the state of the pipelines,
+the counters and the arbitration, where a late fix is most likely, so those
+tiles get twice the groups. The stride unit's write-buffer slots and the
+scanner lanes are wide, regular data paths and have the first grid only.
+
+Each point takes the free stretch of one row nearest to it, within half a
+pitch each way. A site is free unless a tap, a macro with its halo, a
+placement blockage or an earlier group covers it. Points over the macros, the
+blocked channels, the monitor corner and the corridor beside the tracker row
+find no row and get no group. The stage runs after global placement and the
+scan stitch, ahead of the clock-gate moves, the port buffers and repair, so
+legalization moves aside the cells that global placement had put on those
+sites.
+
+A development run of the spare stage gave these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - figure
+     - development run
+   * - groups
+     - 155 (121 on the first grid, 34 on the second)
+   * - cells
+     - 1,860
+   * - area
+     - 192.1 um\ :sup:`2`, 1.63% of the cells after global placement
+       (11,805 um\ :sup:`2`), 1.50% after routing (12,771 um\ :sup:`2`)
+   * - largest distance from a cell's centre to the nearest group's centre
+     - 9.16 um, placed and routed
+   * - second and third nearest group, from any cell
+     - within 16.1 um and 20.3 um
+
+Within 20.3 um of any cell there are therefore at least three groups: three
+flip-flops, six each of NAND2, NOR2 and inverters, and three each of AO21,
+OA21, AO22 and buffers. A fix of one register with a few gates of next-state
+or enable logic fits in the nearest group, and one of up to three registers
+and about two dozen gates in the three nearest.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+A spare flip-flop has ``D``, ``SI``, ``SE`` and ``CLK`` tied low. A fix that
+uses it connects ``CLK`` in metal to the leaf clock net that the new register
+needs, a gated leaf where the register is to be gated. A tied flip-flop is not
+a sink of the tree, so it takes no part in balancing, draws no clock power and
+needs no hold cell. The leaf that a fix joins gains one clock pin after the
+tree was balanced, and the fix's own timing covers that. A spare flip-flop is
+on no scan chain, and one that a fix uses stays off the chains unless the fix
+also stitches it in metal.
+
+Protection
+~~~~~~~~~~
+
+Every spare is fixed in place and marked dont_touch, and so is every tie net.
+Timing and electrical repair, the tie-fanout repair (which, as the flow calls
+it, leaves the loads of a fixed tie together), the tree builder, the hold repair, the router's repair
+after detailed routing and the timing ECO rounds therefore leave the spares
+as they are. An ECO round marks the cells outside its cones dont_touch while
+it repairs and then clears only the marks that it set, so the spares keep
+theirs. In the development run the tree builder took the dont_touch spare
+flip-flops without complaint, and the spares left routing with the cells,
+places and nets that placement gave them. The ECO rounds have not yet been
+run on a layout with spares.
+
+``checks/spares.py`` reads a DEF and holds the spares to the palette and the
+group count, each spare fixed, every input on its group's tie net driven only
+by the group's tie cell, and every output open. It runs on the placed layout,
+and on the routed layout against the placed one (``--frozen``), where every
+spare must keep its cell, place and orientation. After a fix, the spares that
+it used are named with ``--used``: they are exempt from the tie and open-output
+rules but must keep their cells and places against the frozen layout. Its
+bad cases are in ``tests/cases/spares``.
+
 Budgets
 -------
 
@@ -596,3 +742,65 @@ stage. The scan ports stand in the RTL with their outputs tied low until the
 chains are stitched. The flow's constraints leave ``scan_en`` and
 ``test_mode`` free, so that shift paths get hold repair and registers behind
 clock gates stay timed, and the sign-off modes hold them by case analysis.
+
+Revision B
+----------
+
+Revision B of each clock revision adds ``CTRL.degree_hold`` (the interface
+specification, Registers and Pending degree adjustments) after the base
+layers of revision A are frozen. It is made in the metal and via layers alone,
+from spare cells of the base (Spare cells), so the masks of the base layers
+serve both revisions. The RTL, model and testbench changes are patches in
+``eco/degree_hold`` that make applies to copies of the released files, which
+stay as they are. The patched RTL is synthesized with revision A's script, and
+that netlist is the reference of the equivalence check.
+
+The RTL change is a register in the register port, written and read with the
+other ``CTRL`` bits and cleared by a core reset, and an AND of its inverse
+into each of the two adjustment valids at the input of the pending degree
+table. The tracker, its counters and the table itself are unchanged. In the
+layout this takes nine spare cells, seven from the group nearest the register
+port's ``CTRL`` and read data registers and one from the group nearest each
+of the two adjustment registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - function
+     - spare cells
+     - connection
+   * - register
+     - SDFHx1
+     - clock from the leaf of the other ``CTRL`` registers, ``QN`` the
+       inverted bit; scan input and enable stay tied low
+   * - next state
+     - AO22 as a multiplexer, OA21 as an AND
+     - the ``CTRL`` write enable and its inverse select write data bit 3 or
+       the bit itself, and the core reset clears it
+   * - read data
+     - two inverters, NOR2, AO21
+     - bit 3 of the register port's read data register also loads the bit
+       at every access to address 0x000, as it loads the other ``CTRL`` bits
+   * - adjustment gates
+     - AO21 and OA21, each with one input left tied low
+     - between each adjustment valid and its register in the degree table
+
+The nets that the new cells join are found by their function, not by name:
+the fix simulates the routed netlist of revision A from random register states
+in functional mode (``scan_en`` and ``test_mode`` low) and takes, of the nets
+that equal the needed function of registers or its inverse, the one whose
+driver lies nearest to the spare group. The same simulation checks the
+patched next-state, read and adjustment functions before the layout is
+touched. The fix then moves the pins in the database, takes the wires off
+every net that gained or lost a pin, and routes those nets again with the
+router's incremental global and detailed routing. No cell is added, removed,
+moved or resized, fill included, and the script stops if any is.
+
+The new register stays out of the scan chains. Joining a chain in metal would
+put its inverted output into the middle of a chain, whose patterns and hold
+repair were fixed with the base, for one register whose value a functional
+reset sets. Each revision B has its own sign-off configuration with the same
+limits, the patched RTL and testbench, the base layers, ports, pins, pin order
+and outline frozen to revision A's final layout, and goals of no cell added,
+removed or resized.

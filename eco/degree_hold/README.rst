@@ -34,6 +34,13 @@ The change is kept as patches against the released files. Each applies with
        cycle that starts with the bit at 1. Two tests cover the reset value,
        the write and read-back, and a tracker round while held and after the
        clear.
+   * - ``tb.patch``
+     - ``tb/pfe_tb.sv``
+     - The tracker run goes on with ``run_degree_hold``: bit 3's reset value,
+       write and read-back, the bit set in traffic with adjustments pending,
+       adjustments dropped while the counters go on, the clear, and a core
+       reset alone. The ``reset_mgmt`` run writes bit 3 as 0 where it checks
+       the unnamed ``CTRL`` bits.
 
 The gates are placed in front of the degree table's registered adjust valid
 bits, after the tracker's counters have taken their events, because gating the
@@ -41,12 +48,11 @@ tracker's outputs would stop the counts as well. The layout change is then one
 flip-flop with its load and read-back logic, and one gate on each of the two
 adjust valid inputs.
 
-make applies the patches in eco/degree_hold to copies of rtl/, model/ and tb/.
+make applies the patches in eco/degree_hold to copies of rtl/, model/ and tb/
+(``eco/revision_b.mk``), and ``fix.py`` with ``eco/metal_fix.tcl`` builds the
+change from spare cells on each revision's final layout (the Opuwo-PFE
+specification, Revision B).
 The model patch also carries its tests, which run with ``python3 -m pytest -q
 tests/test_model.py`` in the patched copy. The released test cases in
 ``tests/cases`` write ``CTRL`` with bit 3 at 0, so the patched model generates
 them unchanged.
-
-The released testbench writes bit 3 of ``CTRL`` as 1 and expects it to read 0,
-so its ``reset_mgmt`` run fails on the patched RTL until the testbench is
-patched for revision B as well.
