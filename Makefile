@@ -129,7 +129,7 @@ signoff: $(BUILD)/final/$(DESIGN).gds
 
 signoff-lane-1g07: $(BUILD)/final/$(DESIGN).gds
 	$(call signoff_level,full,signoff/$(DESIGN).toml,$(BUILD)/final,$(BLOCK_TARGETS) $(CELL_TARGET))
-	$(MAKE) build/$(DESIGN)_b/final/$(DESIGN).gds
+	$(MAKE) build/$(DESIGN)_b/final/$(DESIGN).gds fix-check-cases
 	$(call signoff_level,full_b,signoff/$(DESIGN)_b.toml,build/$(DESIGN)_b/final,$(BLOCK_TARGETS) $(CELL_TARGET))
 
 signoff-lane-1g11: $(BUILD)/final/$(DESIGN).gds
@@ -365,7 +365,7 @@ spares-picture:
 clean:
 	rm -rf $(BUILD)
 
-# everything that CI runs: the model and its cases, the function checks of sign-off, and the flow
+# everything that CI runs: the model and its cases, the function checks of sign-off on revisions A and B, and the flow
 CASE_CHECK_DIR := build/cases
 ci:
 	python3 -m pytest -q tests/test_model.py
@@ -373,6 +373,8 @@ ci:
 	python3 tests/gen_cases.py --out $(CASE_CHECK_DIR)
 	for case in $$(ls $(CASE_CHECK_DIR)); do diff -r -q tests/cases/$$case $(CASE_CHECK_DIR)/$$case || exit 1; done
 	signoff run signoff/$(DESIGN).toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(MAKE) revision-b-model
+	signoff run signoff/$(DESIGN)_b.toml -j 4 --only design,bench --out build/signoff/function_b
 	$(MAKE) check-cases eco-check-cases views-check-cases keepout-check-cases targets-check-cases spares-check-cases
 	$(MAKE) ci-flow
 

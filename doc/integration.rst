@@ -39,6 +39,21 @@ An idle block draws less, and the step between idle and full traffic has not
 been measured. The top level's grid and decoupling must allow for that step
 at the block's pins.
 
+Revision B
+----------
+
+Revision B of each clock revision adds ``CTRL.degree_hold`` and differs from
+revision A only in the metal and via layers (Opuwo-PFE interface, Revisions).
+Its pins, outline, abstract outline and base layers are those of revision A,
+and it has views of its own (Hand-off views). The new register is built from a
+spare scan flip-flop but stays off the scan chains, with its scan enable tied
+low, so it loads its functional input on every test clock. Scan patterns for
+revision B must model it as a non-scan register, and patterns made for
+revision A may mismatch at bit 3 of the register port's read data and at the
+degree table's two adjustment registers. The block ships no ATPG patterns of
+its own. Software tells the revisions apart by writing ``CTRL`` bit 3 and
+reading it back.
+
 Credits
 -------
 
@@ -190,11 +205,13 @@ supply straps.
 Hand-off views
 --------------
 
-The block is delivered as a hard macro in two revisions. ``make views`` writes
-the views of each from its final routed database, the 1.07 GHz revision into
-``build/opuwo_pfe/views/`` and the 1.11 GHz revision, made by the timing ECO
-rounds, into ``build/opuwo_pfe_1g11/views/``. The two folders hold the same
-files. Their functional constraints differ only in the core clock period, 934.6
+The block is delivered as a hard macro in two clock revisions, each as
+revision A and revision B. ``make views`` writes the views of each from its
+final routed database, the 1.07 GHz revision into ``build/opuwo_pfe/views/``,
+the 1.11 GHz revision, made by the timing ECO rounds, into
+``build/opuwo_pfe_1g11/views/``, and their revisions B into
+``build/opuwo_pfe_b/views/`` and ``build/opuwo_pfe_1g11_b/views/``. The four
+folders hold the same files. Their functional constraints differ only in the core clock period, 934.6
 ps and 900.9 ps. Every file is named after the design, and a file that depends
 on the corner or the mode ends in its name.
 

@@ -291,6 +291,39 @@ the sum of ``FILTER_DUPLICATE``, ``FILTER_CONFLICT_DROP``,
        asserted again, ``test_mode`` returns to 0, and ``short`` is played.
      -
 
+Revision B
+~~~~~~~~~~
+
+Revision B's testbench is ``tb/pfe_tb.sv`` with ``eco/degree_hold/tb.patch``
+applied, and its cases are the released ones, which the patched model
+generates unchanged. Sign-off allows twelve runs and the bench has twelve, so
+the ``degree_hold`` test goes on inside the ``tracker`` run, after
+``run_track_replace``. It reads ``CTRL`` as 0x7 after reset and writes and
+reads 0xF and 0x7. It then trains four streams, fills the pending table with
+adjustments of eight streams, and sets ``degree_hold`` in traffic: a new +1
+and a new -1 must count in ``TRACK_USEFUL`` and ``TRACK_UNUSED`` while
+``DEGREE_ADJ_DROP`` stays 0 and the two streams keep their degrees, and the
+sums pending from before the bit was set must still be merged. After the
+clear the same adjustments reach the degrees and a ninth stream pushes out
+the oldest entry. A core reset alone with the bit set must leave ``CTRL`` at
+0x7 and the degrees following the tracker. A degree is read as
+``STRIDE_PROPOSED``'s step over a descriptor two lines past the stream's last
+one, which is in sequence at any degree. The ``reset_mgmt`` run writes bit 3
+as 0 where it checks the unnamed bits of ``CTRL``.
+
+The patched ``tracker`` run fails on revision A at the first read of bit 3,
+and all twelve runs pass on revision B in Verilator and the simulator. Seven
+faults made by hand in the patched RTL (bit 3 stuck at 0 or 1, its read
+missing, no core reset of the bit, the gate on only the +1 or only the -1,
+and the gate on the counters instead of the table) each fail the run. The
+test does not cover an adjustment made in the cycle in which the ``CTRL``
+write lands, or a management reset with the bit set.
+
+The new register of revision B is on no scan chain (Opuwo-PFE specification,
+Revision B), so the chains, their lengths and ``scan_chains.txt`` are those of
+revision A, and ``make sim-scan`` runs on each revision B's final netlist
+unchanged.
+
 Gate-level runs
 ---------------
 

@@ -13,7 +13,7 @@ B_SYNTH := $(REVISION_B)/synth/$(DESIGN).v
 FIX_SCRIPTS := eco/metal_fix.tcl eco/net_match.py eco/degree_hold/fix.py flow/libraries.tcl
 FIX_THREADS := 4
 
-.PHONY: revision-b revision-b-source revision-b-model
+.PHONY: revision-b revision-b-source revision-b-model fix-check-cases
 
 $(REVISION_B)/source.hash: FORCE
 	@mkdir -p $(@D)
@@ -67,6 +67,23 @@ endef
 
 $(eval $(call metal_fix,$(BUILD)/final,build/$(DESIGN)_b))
 $(eval $(call metal_fix,$(ECO_BUILD)/final,build/$(DESIGN)_1g11_b))
+
+# The fix's own checks on bad inputs: states without leaning leave the CTRL write enable too
+# rare to match, and a netlist whose write-enable gate is made an OR carries it on no net.
+FIX_CASES := $(REVISION_B)/fix_cases
+fix_case = python3 eco/degree_hold/fix.py --netlist $(2) --def $(BUILD)/final/$(DESIGN).def --platform $(PLATFORM_DIR) \
+	--plan $(FIX_CASES)/$(1).tcl --report $(FIX_CASES)/$(1).txt $(3) > $(FIX_CASES)/$(1).out 2>&1; status=$$?; \
+	tail -1 $(FIX_CASES)/$(1).out; \
+	if [ $$status -eq 0 ] || ! grep -q "$(4)" $(FIX_CASES)/$(1).out; then echo "the fix did not stop on $(1) as expected"; exit 1; fi
+
+fix-check-cases: $(BUILD)/final/$(DESIGN).gds
+	@rm -rf $(FIX_CASES)
+	@mkdir -p $(FIX_CASES)
+	@$(call fix_case,even,$(BUILD)/final/$(DESIGN).v,--even,the CTRL write enable is 1 in)
+	@sed '/ \\u_regs._0841_ /s/AND2x2_ASAP7_75t_L/OR2x2_ASAP7_75t_L/' $(BUILD)/final/$(DESIGN).v > $(FIX_CASES)/or_gate.v
+	@! cmp -s $(BUILD)/final/$(DESIGN).v $(FIX_CASES)/or_gate.v
+	@$(call fix_case,or_gate,$(FIX_CASES)/or_gate.v,,no net carries the CTRL write enable)
+	@echo "the fix stopped on both bad cases"
 
 revision-b: build/$(DESIGN)_b/final/$(DESIGN).gds build/$(DESIGN)_1g11_b/final/$(DESIGN).gds $(B_SYNTH)
 

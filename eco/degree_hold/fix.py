@@ -106,6 +106,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--plan", required=True, help="Tcl plan for the layout script")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--even", action="store_true", help="states without leaning, for the check's bad case")
     arguments = parser.parse_args()
 
     functions, sequential = net_match.read_functions(net_match.library_files(arguments.platform))
@@ -116,7 +117,7 @@ def main():
         raise SystemExit("the layout holds no spare cells")
 
     registers = netlist.registers()
-    states = net_match.register_states(registers, 1, LEANING)
+    states = net_match.register_states(registers, 1, None if arguments.even else LEANING)
     values = netlist.simulate(states, HELD_INPUTS, 2)
     mask = net_match.MASK
 
