@@ -109,8 +109,8 @@ block_figures = BLOCK_DB=$(2) PARASITICS=$(1)/parasitics FLOW_SDC=$(FLOW_SDC) FI
 
 # whole sign-off of one level: the run, its paths and power, the block figures against the targets,
 # and the netlist benches on its final netlist; level name, configuration, final folder, targets
-signoff_level = signoff run $(2) -j $(SIGNOFF_THREADS) --record --out build/signoff/$(1); \
-	set -o pipefail; python3 flow/path_excerpt.py build/signoff/$(1)/timing | tee build/signoff/$(1)_paths.txt; \
+signoff_level = set -e -o pipefail; signoff run $(2) -j $(SIGNOFF_THREADS) --record --out build/signoff/$(1); \
+	python3 flow/path_excerpt.py build/signoff/$(1)/timing | tee build/signoff/$(1)_paths.txt; \
 	python3 flow/power_breakdown.py build/signoff/$(1) --config $(2) | tee build/signoff/$(1)_power.txt; \
 	$(call block_figures,build/signoff/$(1),$(3)/$(DESIGN).odb,$(4)); \
 	$(MAKE) --no-print-directory sim-scan sim-xcheck GATE_NETLIST=$(3)/$(DESIGN).v SIM_DIR=build/bench_$(1)

@@ -8,7 +8,7 @@ import sys
 
 from flow_results import pending_rows
 
-LINE = re.compile(r"^([a-zA-Z_]+) (-?[0-9.]+(?: -?[0-9.]+)*)$")
+LINE = re.compile(r"^([a-zA-Z_][a-zA-Z0-9_]*) (-?[0-9.]+(?: -?[0-9.]+)*)$")
 CORNER_AND_UNIT = re.compile(r"_(FF|SS|TT)_ps$")
 
 
