@@ -218,3 +218,30 @@ estimate.
      - 96 in the update after repair, 0 at its end
      - 0 router, 0 deck
      - 12,776 (87,180 cells, 6,010 hold cells)
+   * - 10a
+     - spare stage, 155 groups
+     - routed, ``--only slack,electrical``: slew 321.9 ps on a port net
+     - +7.5
+     - 0
+     - +7.2
+     - 296 in the update after repair, 0 at its end
+     - 0 router
+     - 86,733 cells and 1,860 spares
+   * - 10b
+     - port buffers back at their ports
+     - routed, ``--only slack,electrical`` pass
+     - +30.5
+     - 0
+     - +5.4
+     - 103 in the update after repair, 0 at its end
+     - 0 router
+     - 12,897 (86,670 cells and 1,860 spares, 4,749 hold cells)
+   * - 10r
+     - make signoff of four levels on the 10b flow, in the project's checkout
+     - SIGNOFF PASS for opuwo_pfe (105.08 mW) and opuwo_pfe_1g11 (107.07 mW); revision B in runs/10
+     - +30.5 (+4.0 at 1.11 GHz)
+     - 0
+     - +5.4
+     - 103 in the update after repair, 0 at its end
+     - 0 router, 0 deck
+     - 12,897 (86,670 cells and 1,860 spares, 4,749 hold cells)
