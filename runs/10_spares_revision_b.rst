@@ -292,3 +292,10 @@ unknown-start run passed on its final netlist. Slack at the changed endpoints
 The block's worst slack at 1.07 GHz moved from +30.5 to +30.3 ps (setup,
 SS) and from +5.4 to +5.4 ps (hold, FF); power from 105.08 to 105.09 mW; wire
 length by 113 um.
+
+Sign-off of ``opuwo_pfe_1g11_b``: SIGNOFF PASS, 29 checks, with the same
+frozen lines (0 changes on base layers, ports, pins, pin order and outline),
+cells added, removed and resized 0, 23 nets rerouted by sign-off's count,
+setup +4.0 ps and hold +5.4 ps, 107.08 mW, 30 of 30 and 20 of 20 mutants
+caught, and the scan shift and unknown-start runs passing. ``make signoff``
+of the four levels took 3 h 59 min.

@@ -35,6 +35,23 @@ opuwo_pfe_1g11,setup_slack_ns,0.004016
 opuwo_pfe_1g11,synth_cells,68091
 opuwo_pfe_1g11,timed_endpoints,58102
 opuwo_pfe_1g11,wire_length_um,1.05946e+06
+opuwo_pfe_1g11_b,bench_desc_latency_cycles,10
+opuwo_pfe_1g11_b,bench_desc_per_cycle,1
+opuwo_pfe_1g11_b,bench_fill_latency_cycles,8
+opuwo_pfe_1g11_b,bench_fill_lines_per_cycle,1
+opuwo_pfe_1g11_b,cell_area_um2,12898.3
+opuwo_pfe_1g11_b,core_area_um2,41667.5
+opuwo_pfe_1g11_b,die_area_um2,43464.7
+opuwo_pfe_1g11_b,excepted_endpoints,4830
+opuwo_pfe_1g11_b,exceptions,12
+opuwo_pfe_1g11_b,hold_slack_ns,0.005393
+opuwo_pfe_1g11_b,max_delays_ns,0.9
+opuwo_pfe_1g11_b,period_ns,0.9009
+opuwo_pfe_1g11_b,power_mw,107.076
+opuwo_pfe_1g11_b,setup_slack_ns,0.004042
+opuwo_pfe_1g11_b,synth_cells,67199
+opuwo_pfe_1g11_b,timed_endpoints,58104
+opuwo_pfe_1g11_b,wire_length_um,1.05958e+06
 opuwo_pfe_b,bench_desc_latency_cycles,10
 opuwo_pfe_b,bench_desc_per_cycle,1
 opuwo_pfe_b,bench_fill_latency_cycles,8
