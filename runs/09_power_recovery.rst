@@ -468,8 +468,8 @@ mean latency in that script equals sign-off's own figure (257.8 ps at FF,
 418.3 ps at SS). The new placement moved the update after repair from 207
 overflowing edges to 96, and that update ends at 0, as before. The router's
 forecast ahead of global routing counts 5,473 detailed routing violations in
-972 crowded areas (``doc/images/opuwo_pfe_congestion.png``, redrawn from
-09d's tree database, which equals 09r's), most of them in the band between
+972 crowded areas (drawn from 09d's tree database, which equals 09r's, in
+``doc/images/opuwo_pfe_congestion.png``, since redrawn from run 10c), most of them in the band between
 the stream row and the foot of the filter and queue columns (x 120 to 200,
 y 40 to 80), as in runs/05.
 

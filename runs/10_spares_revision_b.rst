@@ -299,3 +299,60 @@ cells added, removed and resized 0, 23 nets rerouted by sign-off's count,
 setup +4.0 ps and hold +5.4 ps, 107.08 mW, 30 of 30 and 20 of 20 mutants
 caught, and the scan shift and unknown-start runs passing. ``make signoff``
 of the four levels took 3 h 59 min.
+
+Run 10c: the clean run, stopped by the machine's memory
+-------------------------------------------------------
+
+Run 10c was ``make signoff`` in a clean clone of commit 689c83a, with an
+empty build folder and an empty HOME. The flow reached the final GDS 11
+minutes in, the random-start runs, the project's checks and the synthesis of
+the patched RTL passed, and the two lanes started 16 minutes in. The views
+and the release run of each level were started beside the lanes as soon as
+their inputs existed. Two hours in, with three sign-off runs side by side
+(both lanes and the release run of ``opuwo_pfe``), the machine ran out of
+memory and the kernel ended the sign-off run of ``opuwo_pfe_1g11``, whose
+main process held 9.6 GB. Its lane stopped there, and ``make signoff``
+failed when the other lane ended, after 3 h 20 min.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - level
+     - run 10c
+   * - ``opuwo_pfe``
+     - SIGNOFF PASS, 27 checks (the clone has no lock beside it, so the lock
+       check is not applicable); targets PASS with the hold cells pending;
+       scan shift and unknown start pass. Release run PASS, 28 checks with
+       the record.
+   * - ``opuwo_pfe_b``
+     - SIGNOFF PASS, 28 checks; the fix's own checks, the targets, scan
+       shift and unknown start pass.
+   * - ``opuwo_pfe_1g11``
+     - both ECO rounds EQUIVALENT, ``make eco-checks`` passes (36 instances
+       touched, largest move 3.08 um, SLVT 19.9%, spares unchanged); the
+       sign-off run was ended by the kernel.
+   * - ``opuwo_pfe_1g11_b``
+     - not made.
+
+The views of ``opuwo_pfe``, ``opuwo_pfe_1g11`` and ``opuwo_pfe_b`` were
+written and checked by ``make views``'s rules. The final DEF and netlist of
+``opuwo_pfe``, ``opuwo_pfe_b`` and ``opuwo_pfe_1g11`` equal run 10r's, and
+their GDS files equal run 10r's apart from the dates in their headers; the
+figures, the worst paths and the targets of the two levels signed off equal
+run 10r's.
+
+One sign-off run alone used 16.5 GB of the machine's 47 GB (the release run
+of ``opuwo_pfe_b``, sampled every 10 s), and a single process of it 9.1 GB.
+The two lanes of ``make signoff`` thus leave room for no third run, so
+``make views`` and ``make release`` run after ``make signoff`` ends, and
+nothing else beside it. The three steps then take about 6 h 40 min in all:
+``make signoff`` about 4 h, ``make views`` about 10 min and ``make release``
+about 2 h 30 min.
+
+The pictures in the README and ``doc/images`` were redrawn from run 10c's
+layouts of ``opuwo_pfe``. The router's forecast ahead of global routing
+counts 6,378 detailed routing violations in 999 crowded areas (5,473 in 972
+in run 09), most of them again in the band between the stream row and the
+foot of the filter and queue columns (x 120 to 200, y 40 to 80). The spares
+picture drawn from run 10c's ``opuwo_pfe_b`` equals run 10r's byte for byte.

@@ -245,3 +245,12 @@ estimate.
      - 103 in the update after repair, 0 at its end
      - 0 router, 0 deck
      - 12,897 (86,670 cells and 1,860 spares, 4,749 hold cells)
+   * - 10c
+     - make signoff of four levels from a clean clone of 689c83a
+     - stopped: out of memory with a third sign-off run beside the lanes; opuwo_pfe and opuwo_pfe_b SIGNOFF PASS, opuwo_pfe_1g11 ended by the kernel
+     - +30.5
+     - 0
+     - +5.4
+     - 103 in the update after repair, 0 at its end
+     - 0 router, 0 deck
+     - 12,897 (86,670 cells and 1,860 spares, 4,749 hold cells)
