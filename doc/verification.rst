@@ -306,7 +306,9 @@ and a new -1 must count in ``TRACK_USEFUL`` and ``TRACK_UNUSED`` while
 sums pending from before the bit was set must still be merged. After the
 clear the same adjustments reach the degrees and a ninth stream pushes out
 the oldest entry. A core reset alone with the bit set must leave ``CTRL`` at
-0x7 and the degrees following the tracker. A degree is read as
+0x7 and the degrees following the tracker. A management reset alone with the
+bit set must leave ``CTRL`` at 0xF, and a +1 after it must count in
+``TRACK_USEFUL`` and leave the degree as it was. A degree is read as
 ``STRIDE_PROPOSED``'s step over a descriptor two lines past the stream's last
 one, which is in sequence at any degree. The ``reset_mgmt`` run writes bit 3
 as 0 where it checks the unnamed bits of ``CTRL``.
@@ -315,9 +317,9 @@ The patched ``tracker`` run fails on revision A at the first read of bit 3,
 and all twelve runs pass on revision B in Verilator and the simulator. Seven
 faults made by hand in the patched RTL (bit 3 stuck at 0 or 1, its read
 missing, no core reset of the bit, the gate on only the +1 or only the -1,
-and the gate on the counters instead of the table) each fail the run. The
-test does not cover an adjustment made in the cycle in which the ``CTRL``
-write lands, or a management reset with the bit set.
+and the gate on the counters instead of the table) each fail the run, and so
+does an eighth that clears the bit on a management reset. The test does not
+cover an adjustment made in the cycle in which the ``CTRL`` write lands.
 
 The new register of revision B is on no scan chain (Opuwo-PFE specification,
 Revision B), so the chains, their lengths and ``scan_chains.txt`` are those of

@@ -20,7 +20,7 @@
      expect_register(ADDR_CTRL, 32'h7, "CTRL");
      cfg_write(ADDR_FILTER_WINDOW, 32'hFFFF_FFFF);
      expect_register(ADDR_FILTER_WINDOW, 32'h00FF_FFFF, "FILTER_WINDOW width");
-@@ -1969,6 +1970,162 @@
+@@ -1969,6 +1970,171 @@
      check_conservation(counters, "after the tracker replace");
    endtask
  
@@ -172,6 +172,15 @@
 +    expect_degree(streams[HELD_UP], lines[HELD_UP], 2, "useful prefetch after a core reset with degree_hold set");
 +    expect_tracking(1, 0, 0, "after the core reset");
 +
++    // a management reset alone leaves the bit, and the hold goes on
++    cfg_write(ADDR_CTRL, 32'hF);
++    mgmt_reset_pulse();
++    expect_register(ADDR_CTRL, 32'hF, "CTRL after a management reset with degree_hold set");
++    useful_prefetch(streams[HELD_UP], pointer_line);
++    expect_tracking(2, 0, 0, "under degree_hold after a management reset");
++    expect_degree(streams[HELD_UP], lines[HELD_UP], 2, "useful prefetch under degree_hold after a management reset");
++    cfg_write(ADDR_CTRL, 32'h7);
++
 +    stop_traffic();
 +    wait_quiet(40, 3000);
 +    mode = MODE_IDLE;
@@ -183,7 +192,7 @@
    // one stream for 40,000 cycles carries the transfer counters through bit 15
    task automatic run_long_stream();
      localparam int CYCLES = 40000;
-@@ -2135,6 +2292,7 @@
+@@ -2135,6 +2301,7 @@
        "tracker": begin
          play_case(test);
          run_track_replace();
