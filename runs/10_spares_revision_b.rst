@@ -327,7 +327,8 @@ failed when the other lane ended, after 3 h 20 min.
        the record.
    * - ``opuwo_pfe_b``
      - SIGNOFF PASS, 28 checks; the fix's own checks, the targets, scan
-       shift and unknown start pass.
+       shift and unknown start pass. Release run PASS, 29 checks with the
+       record.
    * - ``opuwo_pfe_1g11``
      - both ECO rounds EQUIVALENT, ``make eco-checks`` passes (36 instances
        touched, largest move 3.08 um, SLVT 19.9%, spares unchanged); the
@@ -356,3 +357,10 @@ counts 6,378 detailed routing violations in 999 crowded areas (5,473 in 972
 in run 09), most of them again in the band between the stream row and the
 foot of the filter and queue columns (x 120 to 200, y 40 to 80). The spares
 picture drawn from run 10c's ``opuwo_pfe_b`` equals run 10r's byte for byte.
+
+After run 10c the ``degree_hold`` test of revision B's testbench gained a
+management reset alone with the bit set (Opuwo-PFE verification, Revision
+B). The patched runs passed in both simulators on the patched RTL, outside
+``make signoff``; runs 10r and 10c signed off revision B without that check.
+``.ci/run`` passed on a clean clone of that commit with an empty HOME
+(32 min).
