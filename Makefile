@@ -103,7 +103,7 @@ CELL_TARGET := --at-most standard_cells=88500
 # sign-off run folder, database, targets
 block_figures = BLOCK_DB=$(2) PARASITICS=$(1)/parasitics FLOW_SDC=$(FLOW_SDC) FIGURES=$(1)_figures.txt \
 		$(call run_layout,flow/block_figures.tcl) > $(1)_figures.log 2>&1 || { tail -20 $(1)_figures.log; false; }; \
-	python3 checks/block_targets.py $(1)_figures.txt --pending signoff/pending $(3) > $(1)_targets.txt \
+	python3 checks/block_targets.py $(1)_figures.txt --pending tb/pending $(3) > $(1)_targets.txt \
 		|| { cat $(1)_targets.txt; false; }; \
 	cat $(1)_targets.txt
 
@@ -155,7 +155,7 @@ ci-flow: flow-check-cases $(BUILD)/routed.odb
 	STAGE_DIR=$(BUILD) ROUTED_DB=$(BUILD)/routed.odb FLOW_SDC=$(FLOW_SDC) \
 		$(call run_layout,flow/flow_checks.tcl) > $(BUILD)/flow_checks.log 2>&1 || { tail -20 $(BUILD)/flow_checks.log; false; }
 	python3 checks/flow_results.py --def $(BUILD)/routed.def --drc $(BUILD)/route_drc.rpt \
-		--results $(BUILD)/flow_checks.txt --pending signoff/pending --clock-ports $(CLOCK_PORTS)
+		--results $(BUILD)/flow_checks.txt --pending tb/pending --clock-ports $(CLOCK_PORTS)
 	python3 checks/keepout.py --def $(BUILD)/routed.def
 	python3 checks/spares.py $(BUILD)/routed.def --frozen $(BUILD)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff/early

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Holds a revision's block figures, as flow/block_figures.tcl writes them, to the release targets.
-A missed target passes only where signoff/pending has a row named after the figure, or after the
+A missed target passes only where tb/pending has a row named after the figure, or after the
 figure less its corner and unit (memory_clock_lead for memory_clock_lead_FF_ps)."""
 import argparse
 import re

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Holds the routed layout to what CI asks of the flow: every net routed, no router marker, legal
 macros and placement, a buffer at every port, both supplies connected, every endpoint constrained,
-no constraint that names nothing, and no negative slack that signoff/pending does not list."""
+no constraint that names nothing, and no negative slack that tb/pending does not list."""
 import argparse
 import re
 import sys
@@ -145,7 +145,7 @@ def main():
         value = results[key]
         print(f"{key} slack {value:.1f} ps")
         if value < 0 and not listed(rows, key.split()[0]):
-            failures.append(f"{key} slack is {value:.1f} ps and signoff/pending lists no {key.split()[0]} slack")
+            failures.append(f"{key} slack is {value:.1f} ps and tb/pending lists no {key.split()[0]} slack")
 
     for failure in failures:
         print(f"FAIL: {failure}")

@@ -218,8 +218,10 @@ the sum of ``FILTER_DUPLICATE``, ``FILTER_CONFLICT_DROP``,
      - Stride, pointer and hit traffic with eight credits in circulation.
        A core reset of 4 cycles comes while the block holds credits, a
        request is in flight and a credit is being returned. The readies
-       fall within 4 edges and rise 256 to 262 edges after the release,
-       and every input transfers in the first cycle after they rise. The
+       must be low in the cycle that ends at the third core edge after
+       ``core_rst_n`` falls, a cycle in which the logic is in reset, and
+       rise 256 to 262 edges after the release, and every input
+       transfers in the first cycle after they rise. The
        fetch engine offers credits while ``pf_credit_ready`` is low and
        then none, and no request may leave. The first credit after that
        gives a request four cycles later. A register write made during the

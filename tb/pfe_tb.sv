@@ -1295,8 +1295,8 @@ module pfe_tb;
       end
     join_none
     core_reset_pulse(4, fall_edge, rise_edge);
-    if (ready_now || ready_fall_cycle < fall_edge || ready_fall_cycle - fall_edge > 4) begin
-      fail($sformatf("readies fell %0d cycles after core_rst_n, expected within 4", ready_fall_cycle - fall_edge));
+    if (ready_now || ready_fall_cycle < fall_edge || ready_fall_cycle - fall_edge > 2) begin
+      fail($sformatf("readies fell %0d cycles after core_rst_n, expected within 2", ready_fall_cycle - fall_edge));
     end
     wait_ready(400);
     check_ready_rise(rise_edge);
