@@ -34,7 +34,7 @@ of the testbench or a layout run that covers it.
        bank needs 285 ps within a 65 ps budget.
      - high
      - No stall for a bank conflict. A write-back that finds a full buffer
-       is dropped and counted. The readies are registered and fall only in
+       is dropped and counted. The readies come from a register and fall only in
        reset and initialization.
      - case ``workload`` with same-bank bursts of 5 to 16 streams,
        ``desc_per_cycle``, and ``STREAM_WB_DROP`` read back in ``stride``
@@ -148,7 +148,7 @@ of the testbench or a layout run that covers it.
        returns its pool at once. The block ignores those credits, so a pool
        of two never issues a prefetch.
      - high
-     - A registered output ``pf_credit_ready`` rises when the block counts
+     - The output ``pf_credit_ready`` rises when the block counts
        credits. The fetch engine returns its pool only after it rises.
      - run ``reset_core``: a fetch engine that leaves reset first
    * - S3

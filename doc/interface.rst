@@ -40,7 +40,9 @@ it. An output that is registered in cycle *n* is on the port during cycle
 Ports
 -----
 
-Every input and output of the block is registered at the block's edge.
+Every input and output of the block is registered at the block's edge. The
+readies and ``pf_valid`` pass one gate after their register, which takes them
+low with the synchronized core reset.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +298,7 @@ Handshakes and throughput
 -------------------------
 
 ``desc_ready``, ``fill_tready``, ``hit_ready`` and ``pf_credit_ready`` are
-registered and equal. They are low while the core is in reset and during the
+equal. They are low while the core is in reset and during the
 table initialization that follows it, and high at all other times. They never
 fall because of traffic, bank conflicts or full queues, so the block accepts a
 descriptor, a line and a demand hit in every cycle. A valid input that is

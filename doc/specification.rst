@@ -107,7 +107,9 @@ Pipeline
 --------
 
 Edge 0 accepts a transfer at the port, and cycle *n* ends with edge *n*.
-Every port input and output is registered at the edge of the block.
+Every port input and output is registered at the edge of the block. The
+readies and ``pf_valid`` pass one gate after their register, which takes them
+low with the synchronized core reset.
 
 .. list-table::
    :header-rows: 1

@@ -85,10 +85,15 @@ module opuwo_pfe
     .ready      (core_ready)
   );
 
-  assign desc_ready = core_ready;
-  assign fill_tready = core_ready;
-  assign hit_ready = core_ready;
-  assign pf_credit_ready = core_ready;
+  // the synchronized reset takes the readies and pf_valid low from the edge at which the logic
+  // enters reset, so that no transfer is taken and no request leaves while it is in reset
+  logic request_valid;
+
+  assign desc_ready = core_ready & ~core_reset;
+  assign fill_tready = core_ready & ~core_reset;
+  assign hit_ready = core_ready & ~core_reset;
+  assign pf_credit_ready = core_ready & ~core_reset;
+  assign pf_valid = request_valid & ~core_reset;
 
   // scan chains are stitched after placement
   assign scan_out = '0;
@@ -287,7 +292,7 @@ module opuwo_pfe
     .enqueue_valid (enqueue_valid),
     .enqueue_entry (enqueue_entry),
     .queue_full    (queue_full),
-    .pf_valid      (pf_valid),
+    .pf_valid      (request_valid),
     .pf_data       (pf_data),
     .pf_credit     (pf_credit),
     .credit_count  (credit_count),
