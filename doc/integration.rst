@@ -75,8 +75,10 @@ Register port
 -------------
 
 The master of the register port must hold ``cfg_we``, ``cfg_addr`` and
-``cfg_wdata`` while ``cfg_req`` is high, and must lower ``cfg_req`` during
-its own reset. A master that shares ``mgmt_rst_n`` does so. After a
+``cfg_wdata`` while ``cfg_req`` is high. The master must keep ``cfg_req``
+low while ``mgmt_rst_n`` is low and until the second ``mgmt_clk`` edge after
+it rises, a master that shares the reset included. A four-phase request
+raised earlier is never acknowledged. After a
 management reset the block waits for ``cfg_req`` to be low before it takes a
 request, so a request that is held across the reset is not served until the
 master lowers and raises ``cfg_req`` again.

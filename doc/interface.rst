@@ -291,8 +291,9 @@ The filter and the tracker place a line address the same way:
 
 The bank is ``index[2:0]`` and the row ``index[10:3]``. The filter keeps the
 29-bit partial tag ``line[39:11]``. Lines that differ by *k* (1 to 7) fall on
-distinct banks, so the proposals of a stream with stride 1 never meet on one
-bank.
+distinct banks unless a multiple of 2,048 lies between them. There two
+proposals of one descriptor can share a bank, and the crossbar drops the later
+slot.
 
 Handshakes and throughput
 -------------------------
@@ -472,7 +473,8 @@ Epochs
 ~~~~~~
 
 The epoch starts at 0 after the table initialization. A cycle counter advances
-in every cycle after that. When ``FILTER_WINDOW`` is not 0 and the counter
+in every cycle after that. The counter is 0 in the first cycle in which the
+readies are high. When ``FILTER_WINDOW`` is not 0 and the counter
 has reached ``FILTER_WINDOW - 1``, the counter returns to 0 and the epoch
 advances by one at the end of that cycle. A write to ``FILTER_WINDOW`` sets
 both the counter and the epoch to 0. With ``FILTER_WINDOW`` at 0 the epoch
@@ -517,9 +519,9 @@ In stage Q the candidate goes to the lane queue of its filter bank:
 1. If that queue holds 64 entries at the start of the cycle, the candidate is
    dropped and ``QUEUE_FULL_DROP`` counts it.
 2. Otherwise, if its tag cannot be recorded, the candidate is dropped and
-   ``FILTER_RECORD_DROP`` counts it. The tag can be recorded when the bank's
-   write buffer holds an entry for the same row, which is replaced, or holds
-   fewer than two entries after this cycle's write to the bank.
+   ``FILTER_RECORD_DROP`` counts it. The tag can be recorded when, after this
+   cycle's write to the bank, the bank's write buffer holds an entry for the
+   same row, which is replaced, or fewer than two entries.
 3. Otherwise the candidate is written into the queue, and the entry (valid,
    the current epoch, its tag) into the write buffer, both at the end of the
    cycle.
@@ -594,8 +596,8 @@ data.
   in either case.
 
 These writes enter the bank's write buffer of two entries at the end of the
-cycle, under the same rule as the filter's: an entry for the same row is
-replaced, otherwise the write is added if fewer than two entries remain after
+cycle, under the same rule as the filter's: an entry for the same row that
+remains after this cycle's write to the bank is replaced, otherwise the write is added if fewer than two entries remain after
 this cycle's write to the bank, otherwise it is dropped and
 ``TRACK_WB_DROP`` counts it. The adjustments go to the pending degree table at
 the end of the same cycle.
@@ -627,7 +629,7 @@ value at a core reset.
    * - 0x004
      - ``MAX_DEGREE``
      - RW
-     - bits 2:0, a write of 0 stores 1 and a write above 4 stores 4
+     - bits 2:0. A write stores bits 2:0 of the data, 0 as 1 and 5 to 7 as 4.
      - 4
    * - 0x008
      - ``FILTER_WINDOW``
@@ -784,7 +786,9 @@ written again.
      - credits above ``CREDIT_LIMIT``
 
 A counter counts every event of its cycle, so ``FILTER_CONFLICT_DROP`` can
-grow by up to eleven in one cycle.
+grow by up to eleven in one cycle. A read made in cycle *c* includes the
+events of every cycle up to *c* - 4 and may miss those of cycles *c* - 3 to
+*c* - 1. Reads of an idle block are exact.
 
 Register port
 -------------
@@ -831,10 +835,11 @@ after it rises.
    * - ``mgmt_rst_n``
      - 4 ``mgmt_clk`` cycles
      - clears the request and handshake state of the management side and
-       ``cfg_ack``. A request that is high throughout the reset is not
-       taken until ``cfg_req`` has been low, and a request raised in the
-       first cycle after the reset is taken. Core traffic goes on
-       undisturbed.
+       ``cfg_ack``. A request that is high at the second ``mgmt_clk`` edge
+       after ``mgmt_rst_n`` rises, when the logic leaves reset, is not
+       taken until ``cfg_req`` has been low, whether it was held through
+       the reset or raised after the port rose. A request raised after
+       that edge is taken. Core traffic goes on undisturbed.
    * - both
      - 4 cycles of each clock
      - both of the above
@@ -845,7 +850,8 @@ acknowledge. The core lowers its acknowledge within three core cycles of the
 request falling, well inside the minimum length of a management reset, so
 the management side starts again with the acknowledge low. A request that a core reset interrupts is served after the
 initialization, which may repeat a write that the core had already made and
-is harmless, since the reset cleared that write's effect.
+is harmless, since the reset cleared that write's effect. A request whose
+``cfg_ack`` has risen is complete and is not served again.
 
 In ``test_mode`` both domains run on ``scan_clk`` and the resets behave as
 above.
