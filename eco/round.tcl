@@ -66,7 +66,7 @@ remove_fillers
 # placement and connections before the edits
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
 proc pin_nets {block} {
@@ -171,6 +171,81 @@ if {[llength $hold_ends]} {
     release $held
 }
 
+set unit [$block getDbUnitsPerMicron]
+proc move_um {inst record unit} {
+    lassign $record master x y
+    lassign [$inst getLocation] new_x new_y
+    expr {double(abs($new_x - $x) + abs($new_y - $y)) / $unit}
+}
+
+set removed {}
+dict for {name record} $before {
+    if {[$block findInst $name] eq "NULL"} {
+        lappend removed $name
+    }
+}
+if {[llength $removed]} {
+    error "round $round removed [llength $removed] instances of its input, starting with [lindex $removed 0]"
+}
+
+# cells of the input whose cell or place differs from the input database
+proc changed_cells {block before unit} {
+    set changed [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            dict set changed $name 1
+            continue
+        }
+        set record [dict get $before $name]
+        if {[[$inst getMaster] getName] ne [lindex $record 0] || [move_um $inst $record $unit] > 0} {
+            dict set changed $name 1
+        }
+    }
+    return $changed
+}
+
+# A larger cell that finds no room at its place is put where there is room, which can lie beyond
+# the ECO's move bound of 5 um, and the legalization can push a cell as far. Every cell of the
+# input that lies more than 4 um from its place gets its old cell and place back, and the others
+# that changed are legalized again, until none lies that far. Only new and resized cells, and
+# neighbours that the repairs shifted, move while the edits are legalized.
+set restored 0
+for {set pass 1} {1} {incr pass} {
+    set far 0
+    dict for {name record} $before {
+        set inst [$block findInst $name]
+        if {[move_um $inst $record $unit] <= 4.0} continue
+        lassign $record master x y orient
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        }
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        incr far
+    }
+    if {$pass > 1 && !$far} break
+    if {$pass > 10} {
+        error "round $round still moves $far cells more than 4 um after 10 legalizations"
+    }
+    incr restored $far
+    set changed [changed_cells $block $before $unit]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement 5
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts $summary "restored_far_moves $restored"
+puts $summary "legalizations [expr {$pass - 1}]"
+check_placement
+
 # what changed
 set added {}
 set resized {}
@@ -182,46 +257,6 @@ foreach inst [$block getInsts] {
         lappend resized $inst
     }
 }
-set removed {}
-dict for {name record} $before {
-    if {[$block findInst $name] eq "NULL"} {
-        lappend removed $name
-    }
-}
-if {[llength $removed]} {
-    error "round $round removed [llength $removed] instances of its input, starting with [lindex $removed 0]"
-}
-
-# Only new and resized cells, and neighbours that the repairs shifted, move while the edits are
-# legalized.
-set unit [$block getDbUnitsPerMicron]
-proc move_um {inst record unit} {
-    lassign $record master x y
-    lassign [$inst getLocation] new_x new_y
-    expr {double(abs($new_x - $x) + abs($new_y - $y)) / $unit}
-}
-set changed [dict create]
-foreach inst [concat $added $resized] {
-    dict set changed [$inst getName] 1
-}
-dict for {name record} $before {
-    set inst [$block findInst $name]
-    if {![dict exists $changed $name] && [move_um $inst $record $unit] > 0} {
-        dict set changed $name 1
-    }
-}
-set locked {}
-foreach inst [$block getInsts] {
-    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement -max_displacement 5
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
 
 # moves against the input database
 set moved {}

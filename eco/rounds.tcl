@@ -16,3 +16,11 @@ dict set eco_rounds 2 {
     hold_target 0.0
     moves {size vt buffer clone}
 }
+
+# the ends that the first two rounds left, with the same moves, timed again with the parasitics of
+# round 2's routing; with none left it changes nothing
+dict set eco_rounds 3 {
+    setup_target 0.0
+    hold_target 0.0
+    moves {size vt buffer clone}
+}
