@@ -69,7 +69,8 @@ $(eval $(call metal_fix,$(BUILD)/final,build/$(DESIGN)_b))
 $(eval $(call metal_fix,$(ECO_BUILD)/final,build/$(DESIGN)_1g11_b))
 
 # The fix's own checks on bad inputs: states without leaning leave the CTRL write enable too
-# rare to match, and a netlist whose write-enable gate is made an OR carries it on no net.
+# rare to match, and a netlist whose gate of the inverted write enable, as the fix on the final
+# netlist finds it, is given the dual function carries the enable on no net.
 FIX_CASES := $(REVISION_B)/fix_cases
 fix_case = python3 eco/degree_hold/fix.py --netlist $(2) --def $(BUILD)/final/$(DESIGN).def --platform $(PLATFORM_DIR) \
 	--plan $(FIX_CASES)/$(1).tcl --report $(FIX_CASES)/$(1).txt $(3) > $(FIX_CASES)/$(1).out 2>&1; status=$$?; \
@@ -80,9 +81,12 @@ fix-check-cases: $(BUILD)/final/$(DESIGN).gds
 	@rm -rf $(FIX_CASES)
 	@mkdir -p $(FIX_CASES)
 	@$(call fix_case,even,$(BUILD)/final/$(DESIGN).v,--even,the CTRL write enable is 1 in)
-	@sed '/ \\u_regs._0841_ /s/AND2x2_ASAP7_75t_L/OR2x2_ASAP7_75t_L/' $(BUILD)/final/$(DESIGN).v > $(FIX_CASES)/or_gate.v
-	@! cmp -s $(BUILD)/final/$(DESIGN).v $(FIX_CASES)/or_gate.v
-	@$(call fix_case,or_gate,$(FIX_CASES)/or_gate.v,,no net carries the CTRL write enable)
+	@python3 eco/degree_hold/fix.py --netlist $(BUILD)/final/$(DESIGN).v --def $(BUILD)/final/$(DESIGN).def \
+		--platform $(PLATFORM_DIR) --plan $(FIX_CASES)/good.tcl --report $(FIX_CASES)/good.txt > $(FIX_CASES)/good.out 2>&1 \
+		|| { tail -5 $(FIX_CASES)/good.out; echo "the fix failed on the final netlist"; exit 1; }
+	@python3 eco/degree_hold/break_gate.py --netlist $(BUILD)/final/$(DESIGN).v --report $(FIX_CASES)/good.txt \
+		--out $(FIX_CASES)/dual_gate.v
+	@$(call fix_case,dual_gate,$(FIX_CASES)/dual_gate.v,,no net carries the CTRL write enable)
 	@echo "the fix stopped on both bad cases"
 
 revision-b: build/$(DESIGN)_b/final/$(DESIGN).gds build/$(DESIGN)_1g11_b/final/$(DESIGN).gds $(B_SYNTH)
