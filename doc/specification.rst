@@ -570,8 +570,8 @@ as they are. An ECO round marks the cells outside its cones dont_touch while
 it repairs and then clears only the marks that it set, so the spares keep
 theirs. In the development run the tree builder took the dont_touch spare
 flip-flops without complaint, and the spares left routing with the cells,
-places and nets that placement gave them. The ECO rounds have not yet been
-run on a layout with spares.
+places and nets that placement gave them. ``make eco-checks`` holds the
+spares of the 1.11 GHz revision to those of the frozen database.
 
 ``checks/spares.py`` reads a DEF and holds the spares to the palette and the
 group count, each spare fixed, every input on its group's tie net driven only
@@ -674,12 +674,20 @@ Each round reads the database of the round before and that database's sign-off
 parasitics. It takes the endpoints whose slack is under the round's target and
 may change only cells in their fan-in cones. The clock nets, every cell on them
 and the registers keep their cells, because a register of another size moves
-its clock pin and with it the wire of the clock tree. Only new and changed
-cells are legalized, nets whose pins changed or moved are routed again, and
-the rows are filled once more. Each round's netlist must be proved equivalent
+its clock pin and with it the wire of the clock tree. A larger cell that
+finds no room at its place is put where there is room, so every cell of the
+round's input that lies more than 4 um from its place gets its old cell and
+place back, and the other changes are legalized again until none does. Only
+new and changed cells are legalized, nets whose pins changed or moved are
+routed again, and the rows are filled once more. Each round's netlist must be proved equivalent
 to the frozen routed netlist, with registers paired by name, before the next
-round starts. Round 1 uses sizes and threshold swaps, and round 2 adds buffers
-and clones. Both add hold cells only where an endpoint misses hold.
+round starts. Round 1 uses sizes and threshold swaps, round 2 adds buffers
+and clones, and round 3 takes the ends that round 2 leaves with the same moves
+and changes nothing where none is left. After the repair each round walks the
+worst path of every end still under target and keeps each SLVT swap of an LVT
+cell, and each larger cell of the same threshold, that raises the worst or the
+total negative slack without lowering hold. Each adds hold cells only where an
+endpoint misses hold.
 
 An instance is a component of the frozen routed database other than a fill or
 tap cell, so the 32 macros count (91,897 in run 08, 90,270 in release 1.0). An instance is touched

@@ -161,6 +161,118 @@ if {[llength $setup_ends]} {
     release $held
 }
 
+# The repair takes back every step whose gain it prices under its cost, and leaves ends that a
+# threshold swap or a larger cell on their worst path would still mend. Each pass walks the worst
+# path of every end under target, and tries on each combinational cell that is not on a clock net
+# and not dont_touch the SLVT twin of an LVT cell, then its larger sizes of the same threshold,
+# keeping a change only where the worst slack or else the total negative slack gains and hold at
+# the fast corner stays as it was or above 0. The wires keep their parasitics until the round's
+# sign-off run extracts them again.
+proc path_cells {block target} {
+    set cells {}
+    set seen [dict create]
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max $target] {
+        foreach pin [[$path_end path] pins] {
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq ""} continue
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} continue
+            dict set seen [$inst getName] 1
+            if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential]} continue
+            set on_clock 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                    set on_clock 1
+                }
+            }
+            if {!$on_clock} {
+                lappend cells $inst
+            }
+        }
+    }
+    return $cells
+}
+
+proc timing_score {} {
+    list [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] [worst_slack -min -corner fast]
+}
+
+proc score_gains {new old} {
+    lassign $new setup tns hold
+    lassign $old setup_before tns_before hold_before
+    expr {$hold >= min($hold_before, 0.0) && ($setup > $setup_before + 1e-4
+        || ($setup >= $setup_before - 1e-4 && $tns > $tns_before + 1e-3))}
+}
+
+# cells of the same family and threshold as a master, and larger, smallest first
+proc larger_cells {master} {
+    if {![regexp {^([A-Z0-9]+?)x[0-9p]+f?_ASAP7_75t_(L|SL)$} [$master getName] -> family vt]} {
+        return {}
+    }
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    set found {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            if {![regexp "^${family}x\[0-9\]+f?_ASAP7_75t_${vt}\$" [$other getName]]} continue
+            set other_area [expr {[$other getWidth] * [$other getHeight]}]
+            if {$other_area > $area} {
+                lappend found [list $other_area $other]
+            }
+        }
+    }
+    lmap pair [lsort -integer -index 0 $found] {lindex $pair 1}
+}
+
+proc try_cell {inst master} {
+    set old [$inst getMaster]
+    set before [timing_score]
+    $inst swapMaster $master
+    if {[score_gains [timing_score] $before]} {
+        return 1
+    }
+    $inst swapMaster $old
+    return 0
+}
+
+proc path_repair {block target moves summary} {
+    set kept 0
+    for {set pass 1} {$pass <= 8} {incr pass} {
+        if {[worst_slack -max -corner slow] >= $target} break
+        set gained 0
+        foreach inst [path_cells $block $target] {
+            set master [$inst getMaster]
+            if {"vt" in $moves && [regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL} twin]} {
+                set fast [[ord::get_db] findMaster $twin]
+                if {$fast ne "NULL" && [try_cell $inst $fast]} {
+                    incr gained
+                    set master $fast
+                }
+            }
+            if {"size" in $moves} {
+                foreach bigger [larger_cells $master] {
+                    if {[try_cell $inst $bigger]} {
+                        incr gained
+                        break
+                    }
+                }
+            }
+        }
+        incr kept $gained
+        puts $summary [format "path_pass %d kept %d setup_wns_ps %.1f" $pass $gained [worst_slack -max -corner slow]]
+        if {!$gained} break
+    }
+    return $kept
+}
+
+set path_ends [ends_under max slow $setup_target]
+if {[llength $path_ends]} {
+    set held [keep_outside $block $path_ends]
+    puts $summary "path_changes [path_repair $block $setup_target $moves $summary]"
+    release $held
+}
+
 # hold at the fast corner, on the ends that miss it now
 set hold_ends [ends_under min fast $hold_target]
 puts $summary "hold_ends_after_setup [llength $hold_ends]"
