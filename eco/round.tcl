@@ -141,33 +141,13 @@ proc release {held} {
     }
 }
 
-global_route -start_incremental
-
-# setup repair on the chosen cones
-set setup_options [list -setup -setup_margin $setup_target -skip_pin_swap -skip_remap \
-    -skip_buffer_removal -skip_cell_moves -skip_last_gasp]
-if {"vt" ni $moves} {
-    lappend setup_options -skip_vt_swap
-}
-if {"buffer" ni $moves} {
-    lappend setup_options -skip_buffering
-}
-if {"clone" ni $moves} {
-    lappend setup_options -skip_gate_cloning
-}
-if {[llength $setup_ends]} {
-    set held [keep_outside $block $setup_ends]
-    repair_timing {*}$setup_options
-    release $held
-}
-
-# The repair takes back every step whose gain it prices under its cost, and leaves ends that a
-# threshold swap or a larger cell on their worst path would still mend. Each pass walks the worst
-# path of every end under target, and tries on each combinational cell that is not on a clock net
-# and not dont_touch the SLVT twin of an LVT cell, then its larger sizes of the same threshold,
-# keeping a change only where the worst slack or else the total negative slack gains and hold at
-# the fast corner stays as it was or above 0. The wires keep their parasitics until the round's
-# sign-off run extracts them again.
+# Ahead of the repair, while every wire still has the sign-off parasitics that the round read,
+# each pass walks the worst path of every end under target, and tries on each combinational cell
+# that is not on a clock net and not dont_touch the SLVT twin of an LVT cell, then its larger sizes
+# of the same threshold. A change is kept only where the worst slack or else the total negative
+# slack gains and hold at the fast corner stays as it was or above 0. A threshold swap keeps its
+# wires, so its timing here is close to sign-off's; the repair that follows prices its steps
+# against area and leaves such ends as they are.
 proc path_cells {block target} {
     set cells {}
     set seen [dict create]
@@ -238,7 +218,7 @@ proc try_cell {inst master} {
 
 proc path_repair {block target moves summary} {
     set kept 0
-    for {set pass 1} {$pass <= 8} {incr pass} {
+    for {set pass 1} {$pass <= 16} {incr pass} {
         if {[worst_slack -max -corner slow] >= $target} break
         set gained 0
         foreach inst [path_cells $block $target] {
@@ -270,6 +250,26 @@ set path_ends [ends_under max slow $setup_target]
 if {[llength $path_ends]} {
     set held [keep_outside $block $path_ends]
     puts $summary "path_changes [path_repair $block $setup_target $moves $summary]"
+    release $held
+}
+
+global_route -start_incremental
+
+# setup repair on the chosen cones
+set setup_options [list -setup -setup_margin $setup_target -skip_pin_swap -skip_remap \
+    -skip_buffer_removal -skip_cell_moves -skip_last_gasp]
+if {"vt" ni $moves} {
+    lappend setup_options -skip_vt_swap
+}
+if {"buffer" ni $moves} {
+    lappend setup_options -skip_buffering
+}
+if {"clone" ni $moves} {
+    lappend setup_options -skip_gate_cloning
+}
+if {[llength $setup_ends]} {
+    set held [keep_outside $block $setup_ends]
+    repair_timing {*}$setup_options
     release $held
 }
 
