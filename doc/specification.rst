@@ -684,10 +684,12 @@ to the frozen routed netlist, with registers paired by name, before the next
 round starts. Round 1 uses sizes and threshold swaps, round 2 adds buffers
 and clones, and round 3 takes the ends that round 2 leaves with the same moves
 and changes nothing where none is left. Before the repair, on the sign-off
-parasitics that it read, each round walks the worst path of every end under
-target and keeps each SLVT swap of an LVT cell, and each larger cell of the
-same threshold, that raises the worst or the total negative slack without
-lowering hold. Each adds hold cells only where an
+parasitics that it read, each round gives every LVT cell on the paths that
+sign-off's report of the round before found under target its SLVT twin, then
+walks the worst path of every end under target by the router's timer and
+keeps each SLVT swap of an LVT cell, and each larger cell of the same
+threshold, that raises the worst or the total negative slack. No change may
+lower hold at the fast corner below 0. Each adds hold cells only where an
 endpoint misses hold.
 
 An instance is a component of the frozen routed database other than a fill or

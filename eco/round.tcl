@@ -246,6 +246,62 @@ proc path_repair {block target moves summary} {
     return $kept
 }
 
+# The router's timer and sign-off's read the same parasitics a few ps apart, and the repair's
+# cones follow the router's, so the paths that sign-off found under target come first: each LVT
+# cell on them, combinational, not on a clock net and not dont_touch, gets its SLVT twin, which
+# keeps its wires, wherever hold at the fast corner stays as it was or above 0.
+proc signoff_path_cells {block report target} {
+    set names {}
+    set path {}
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {[string match "Startpoint:*" $line]} {
+            set path {}
+        } elseif {[regexp {^\s+[-0-9.]+\s+slack \(} $line]} {
+            if {[lindex $line 0] * 1000.0 < $target} {
+                lappend names {*}$path
+            }
+        } elseif {[regexp {\s(\S+)/[A-Z0-9]+ \(([A-Za-z0-9_]+)\)$} $line -> name cell]} {
+            lappend path $name
+        }
+    }
+    close $channel
+    set cells {}
+    foreach name [lsort -unique $names] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isSequential]} continue
+        set on_clock 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                set on_clock 1
+            }
+        }
+        if {!$on_clock} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+set swapped 0
+if {"vt" in $moves} {
+    foreach inst [signoff_path_cells $block $out/signoff_setup_in.rpt $setup_target] {
+        set master [$inst getMaster]
+        if {![regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL} twin]} continue
+        set fast [[ord::get_db] findMaster $twin]
+        if {$fast eq "NULL"} continue
+        set hold_before [worst_slack -min -corner fast]
+        $inst swapMaster $fast
+        if {[worst_slack -min -corner fast] < min($hold_before, 0.0)} {
+            $inst swapMaster $master
+        } else {
+            incr swapped
+        }
+    }
+}
+puts $summary "signoff_path_swaps $swapped"
+
 set path_ends [ends_under max slow $setup_target]
 if {[llength $path_ends]} {
     set held [keep_outside $block $path_ends]
