@@ -148,6 +148,20 @@ proc release {held} {
 # slack gains and hold at the fast corner stays as it was or above 0. A threshold swap keeps its
 # wires, so its timing here is close to sign-off's; the repair that follows prices its steps
 # against area and leaves such ends as they are.
+# a combinational cell that is not dont_touch and touches no clock net
+proc repairable {inst} {
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc path_cells {block target} {
     set cells {}
     set seen [dict create]
@@ -159,15 +173,7 @@ proc path_cells {block target} {
             set inst [$block findInst [get_full_name $cell]]
             if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} continue
             dict set seen [$inst getName] 1
-            if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential]} continue
-            set on_clock 0
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-                    set on_clock 1
-                }
-            }
-            if {!$on_clock} {
+            if {[repairable $inst]} {
                 lappend cells $inst
             }
         }
@@ -269,15 +275,7 @@ proc signoff_path_cells {block report target} {
     set cells {}
     foreach name [lsort -unique $names] {
         set inst [$block findInst $name]
-        if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isSequential]} continue
-        set on_clock 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-                set on_clock 1
-            }
-        }
-        if {!$on_clock} {
+        if {$inst ne "NULL" && [repairable $inst]} {
             lappend cells $inst
         }
     }
