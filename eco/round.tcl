@@ -371,17 +371,66 @@ proc changed_cells {block before unit} {
     return $changed
 }
 
+# places of the frozen database's components in um, from its DEF, fill cells aside, since the
+# round takes them out and fills the rows anew
+proc frozen_places {path} {
+    set places [dict create]
+    set scale 1.0
+    set inside 0
+    set name ""
+    set fill 0
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^UNITS DISTANCE MICRONS ([0-9]+)} $line -> units]} {
+            set scale [expr {1.0 / $units}]
+        } elseif {[string match "COMPONENTS *" $line]} {
+            set inside 1
+        } elseif {[string match "END COMPONENTS*" $line]} {
+            break
+        } elseif {$inside} {
+            if {[regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master]} {
+                set fill [string match "FILLER*" $master]
+            }
+            if {!$fill && [regexp {\+\s+(?:PLACED|FIXED)\s+\(\s*(-?[0-9]+)\s+(-?[0-9]+)\s*\)} $line -> x y]} {
+                dict set places $name [list [expr {$x * $scale}] [expr {$y * $scale}]]
+            }
+        }
+    }
+    close $channel
+    if {![dict size $places]} {
+        error "no placed component in $path"
+    }
+    return $places
+}
+set frozen [frozen_places $::env(ECO_FROZEN_DEF)]
+dict for {name place} $frozen {
+    if {[$block findInst $name] eq "NULL"} {
+        error "the frozen database's $name is not in round $round's database"
+    }
+}
+
+# distance in um from a cell's place in the frozen database, 0 for a cell that it lacks
+proc frozen_move_um {inst frozen unit} {
+    if {![dict exists $frozen [$inst getName]]} {
+        return 0.0
+    }
+    lassign [dict get $frozen [$inst getName]] x y
+    lassign [$inst getLocation] new_x new_y
+    expr {abs(double($new_x) / $unit - $x) + abs(double($new_y) / $unit - $y)}
+}
+
 # A larger cell that finds no room at its place is put where there is room, which can lie beyond
-# the ECO's move bound of 5 um, and the legalization can push a cell as far. Every cell of the
-# input that lies more than 4 um from its place gets its old cell and place back, and the others
-# that changed are legalized again, until none lies that far. Only new and resized cells, and
-# neighbours that the repairs shifted, move while the edits are legalized.
+# the ECO's move bound of 5 um, and the legalization can push a cell as far; over several rounds
+# the moves add up. Every cell of the input that lies more than 4 um from its place in the input
+# or in the frozen database gets its old cell and place back, and the others that changed are
+# legalized again, until none lies that far. Only new and resized cells, and neighbours that the
+# repairs shifted, move while the edits are legalized.
 set restored 0
 for {set pass 1} {1} {incr pass} {
     set far 0
     dict for {name record} $before {
         set inst [$block findInst $name]
-        if {[move_um $inst $record $unit] <= 4.0} continue
+        if {[move_um $inst $record $unit] <= 4.0 && [frozen_move_um $inst $frozen $unit] <= 4.0} continue
         lassign $record master x y orient
         if {[[$inst getMaster] getName] ne $master} {
             $inst swapMaster [[ord::get_db] findMaster $master]
@@ -435,8 +484,13 @@ dict for {name record} $before {
         set largest_move [expr {max($largest_move, $move)}]
     }
 }
-if {$largest_move >= 5.0} {
-    error [format "round %s moved a cell %.3f um, against a bound of 5 um" $round $largest_move]
+set largest_frozen_move 0.0
+foreach inst [$block getInsts] {
+    set largest_frozen_move [expr {max($largest_frozen_move, [frozen_move_um $inst $frozen $unit])}]
+}
+if {$largest_move >= 5.0 || $largest_frozen_move >= 5.0} {
+    error [format "round %s moved a cell %.3f um from its input and %.3f um from the frozen database, against a bound of 5 um" \
+        $round $largest_move $largest_frozen_move]
 }
 
 # A threshold swap in place keeps every pin shape, so its wires stay. Nets of new, moved or
@@ -500,6 +554,7 @@ puts $summary "instances_resized [llength $resized]"
 puts $summary "instances_added [llength $added]"
 puts $summary "instances_moved [llength $moved]"
 puts $summary [format "largest_move_um %.3f" $largest_move]
+puts $summary [format "largest_move_from_frozen_um %.3f" $largest_frozen_move]
 puts $summary "nets_rerouted [dict size $reroute]"
 
 # incremental routes of the changed nets
