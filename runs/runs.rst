@@ -254,3 +254,12 @@ estimate.
      - 103 in the update after repair, 0 at its end
      - 0 router, 0 deck
      - 12,897 (86,670 cells and 1,860 spares, 4,749 hold cells)
+   * - 11
+     - make signoff of four levels from a clean clone of a82772b, the readies at the edge that enters reset; the 1.11 GHz lane again on later commits
+     - SIGNOFF PASS for opuwo_pfe (105.27 mW) and opuwo_pfe_b; SIGNOFF PASS for opuwo_pfe_1g11 (107.3 mW) and opuwo_pfe_1g11_b after six tries of the ECO rounds (runs/11)
+     - +12.7 (+0.3 at 1.11 GHz)
+     - 0
+     - +7.0
+     - 524 in the update after repair, 0 at its end
+     - 0 router, 0 deck
+     - 12,908 (86,736 cells and 1,812 spares, 5,871 hold cells)
